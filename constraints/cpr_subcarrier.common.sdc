@@ -1,0 +1,30 @@
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAM has a typical view only, so its own arcs get twice the margin of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# PORT BUDGETS
+# Every port below is registered next to its pin. The top spends 706 ps (75% of the
+# 941 ps period) on the far placements, and one set serves all eight of them.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# symbols
+set_input_delay {*}$outside -max 706 [get_ports {sym_in_valid sym_in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {sym_in_valid sym_in_data[*]}]
+set_output_delay {*}$outside -max 706 [get_ports {sym_out_valid sym_out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {sym_out_valid sym_out_data[*]}]
+
+# reset, frequency word and configuration
+set_input_delay {*}$outside -max 706 [get_ports {core_srst_n freq_word[*] cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {core_srst_n freq_word[*] cfg_*}]
+
+# phasor report and status
+set_output_delay {*}$outside -max 706 [get_ports {phasor_valid phasor_re[*] phasor_im[*] status_*}]
+set_output_delay {*}$outside -min 0 [get_ports {phasor_valid phasor_re[*] phasor_im[*] status_*}]

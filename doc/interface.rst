@@ -1,0 +1,118 @@
+==================================
+MARFA-CPR interface specification
+==================================
+
+This document lists what is seen at the ports of both levels and at the registers. The arithmetic and timing behind them are in the specification (specification.rst).
+
+Top level (``marfa_cpr``)
+=========================
+
+Ports
+-----
+
+=======================  =====  ======  ==========  =====================================================
+port                     dir    width   clock       function
+=======================  =====  ======  ==========  =====================================================
+``core_clk``             in     1                   core clock, 941 ps
+``core_rst_n``           in     1       async       core reset, asserted low asynchronously
+``sym_in_valid_<k>``     in     1       core_clk    symbols of subcarrier k valid (k = 0 to 7)
+``sym_in_data_<k>``      in     128     core_clk    four symbols, symbol 0 in bits 31:0
+``sym_out_valid_<k>``    out    1       core_clk    derotated symbols of subcarrier k valid
+``sym_out_data_<k>``     out    128     core_clk    four derotated symbols, same format
+``hclk``                 in     1                   AHB-Lite clock, 2.0 ns, asynchronous to core_clk
+``ahb_hresetn``          in     1       hclk        AHB-Lite reset, released synchronously
+``ahb_hsel``             in     1       hclk        slave select
+``ahb_haddr``            in     12      hclk        byte address
+``ahb_htrans``           in     2       hclk        transfer type
+``ahb_hwrite``           in     1       hclk        1 for a write
+``ahb_hsize``            in     3       hclk        transfer size
+``ahb_hwdata``           in     32      hclk        write data (data phase)
+``ahb_hready``           in     1       hclk        previous transfer complete on the bus
+``ahb_hreadyout``        out    1       hclk        slave ready
+``ahb_hresp``            out    1       hclk        1 for ERROR
+``ahb_hrdata``           out    32      hclk        read data (data phase)
+``scan_en``              in     1       shift       scan shift enable, 0 in functional mode
+``scan_in``              in     70      shift       chain inputs
+``scan_out``             out    70      shift       chain outputs
+=======================  =====  ======  ==========  =====================================================
+
+Symbol interface
+----------------
+
+The equalizer presents four symbols of subcarrier k with ``sym_in_valid_k`` at 1. There is no backpressure. A symbol group is accepted when it is sampled with ``sym_in_valid_k``, ``READY``, ``RUN`` and ``SC_ENABLE[k]`` all at 1, and ignored otherwise. The accepted group leaves on ``sym_out_*_k`` exactly 21 cycles later: a group sampled at edge n is driven after edge n+20. ``sym_out_valid_k`` is 0 for every other cycle, and ``sym_out_data_k`` then holds the last valid output. Gaps in valid are allowed anywhere and do not advance the frequency phase.
+
+AHB-Lite slave
+--------------
+
+The slave has zero wait states for OKAY responses and the two-cycle ERROR response. A transfer is accepted in the address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 and ``ahb_hresetn`` is 1. IDLE and BUSY transfers get OKAY and do nothing. An accepted transfer gets ERROR, and has no effect, if it is not a 32-bit access (``ahb_hsize`` other than 2), if ``ahb_haddr[1:0]`` is not 0, if the address is not in the register map, or if it writes a read-only register. A read returns the value held at the start of its data phase, which includes every earlier write. A write takes effect at the end of its data phase. ``ahb_hrdata`` is 0 outside read data phases.
+
+Registers
+---------
+
+All registers are 32 bits. Unused bits read 0 and ignore writes.
+
+=======  ================  ======  ============  ====================================================================
+offset   name              access  reset         fields
+=======  ================  ======  ============  ====================================================================
+0x00     ``ID``            RO      0x4350_0801   [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 1
+0x04     ``CTRL``          RW      0x0000_0000   [0] RUN: accept symbols, [1] LOOP_EN: close the frequency loop
+0x08     ``SC_ENABLE``     RW      0x0000_00FF   [7:0] subcarrier k accepts symbols when bit k is 1
+0x0C     ``FREQ_INIT``     RW      0x0000_0000   [15:0] initial frequency word, signed, turns per symbol times 2**16
+0x10     ``LOOP_GAIN``     RW      0x0000_0008   [7:0] KI, [15:8] KP, in 2**-8 word LSB per phasor-sum LSB
+0x14     ``GAIN_LO``       RW      0x4040_4040   byte k: gain of subcarrier k (k = 0 to 3), 64 is 1.0
+0x18     ``GAIN_HI``       RW      0x4040_4040   byte k-4: gain of subcarrier k (k = 4 to 7)
+0x20     ``STATUS``        RO      0x0000_0000   [0] READY, [1] CFG_BUSY, [2] CORE_LOADED
+0x24     ``FREQ_WORD``     RO      0x0000_0000   [15:0] broadcast frequency word
+0x28     ``PHASOR_SUM``    RO      0x0000_0000   [10:0] sum_re, [26:16] sum_im, of the last sum with a valid report
+0x2C     ``EST_LO``        RO      0x0000_0000   byte k: estimate of subcarrier k, [5:4] quadrant, [3:0] index
+0x30     ``EST_HI``        RO      0x0000_0000   byte k-4: estimate of subcarrier k (k = 4 to 7)
+0x34     ``ACTIVE_CTRL``   RO      0x0000_0000   core copy: [1:0] CTRL, [15:8] SC_ENABLE, [31:16] FREQ_INIT
+0x38     ``ACTIVE_LOOP``   RO      0x0000_0000   core copy of LOOP_GAIN [15:0]
+0x3C     ``ACTIVE_GAIN_LO`` RO     0x0000_0000   core copy of GAIN_LO
+0x40     ``ACTIVE_GAIN_HI`` RO     0x0000_0000   core copy of GAIN_HI
+=======  ================  ======  ============  ====================================================================
+
+``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. Every other status field comes from the latest status snapshot, whose reset value is 0. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
+
+Requests that meet
+------------------
+
+=============================================  =================================================================================
+case                                           outcome
+=============================================  =================================================================================
+AHB write against a configuration capture      the captured word has the old value; the write leaves the configuration dirty, and the next transfer carries it
+status snapshot against a read                 the read returns the snapshot held at the start of its data phase, whole
+write then read of one register                the read returns the written value
+SRAM read and write of one address             never occurs (the read trails the write by 14 words of 64)
+configuration change in mid-traffic            applies in one core cycle to the next cycle entering P1 and the input bank; no cycle mixes old and new
+reset of either domain during a transfer       the core keeps the whole old word or loads the whole new one; the replay then brings it to the registers' values
+core reset in mid-traffic                      in-flight symbols are dropped, ``sym_out_valid_*`` is 0 until new symbols are accepted after ``READY``
+fabric reset in mid-traffic                    accepted symbols drain; input stops when the replay of ``RUN`` = 0 lands
+=============================================  =================================================================================
+
+Partition (``cpr_subcarrier``)
+==============================
+
+Every port is on the west edge, in this order from north to south, and every input and output is registered next to its pin.
+
+=====================  =====  ======  ================================================================
+port                   dir    width   function
+=====================  =====  ======  ================================================================
+``sym_in_valid``       in     1       symbols valid (from the input bank)
+``sym_in_data``        in     128     four symbols
+``core_clk``           in     1       core clock
+``core_srst_n``        in     1       synchronous core reset, active low
+``freq_word``          in     16      broadcast frequency word
+``phasor_valid``       out    1       phase-increment phasor valid
+``phasor_re``          out    8       phasor, real part, signed
+``phasor_im``          out    8       phasor, imaginary part, signed
+``cfg_gain``           in     8       scoring gain, 64 is 1.0
+``status_estimate``    out    6       estimate: [5:4] quadrant, [3:0] index
+``scan_en``            in     1       scan shift enable and clock-gate test enable
+``scan_in``            in     8       chain inputs
+``scan_out``           out    8       chain outputs
+``sym_out_valid``      out    1       derotated symbols valid
+``sym_out_data``       out    128     four derotated symbols
+=====================  =====  ======  ================================================================
+
+A group with ``sym_in_valid`` at 1 leaves the partition 19 cycles after it is sampled (P0 to P18).

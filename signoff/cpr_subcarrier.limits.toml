@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 52000                  # ceiling: twice the planned 26,000 placed cells of one partition
+
+[limits]
+ir_drop_pct = 0.5              # the partition's share of the 3% per-rail budget; the top holds the other 2.5%
+
+[routing]
+top_layer = "M6"               # the partition is routed on M1 to M6
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.2   # each SRAM counted at 1.2 mW
+
+[timing]
+max_delay_ns = 0.941
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941              # 1.0625 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
