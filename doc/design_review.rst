@@ -1,0 +1,145 @@
+=============
+Design review
+=============
+
+The implementation plan was reviewed before any design work by reviewers who had no part in writing it. They were given only the statement of work and the plan, and each worked concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across the partition boundary and both corners, the clock and power plans, and the hazards of the design itself. They recomputed the plan's budgets and reported only faults they could show with a failing case. Each finding was checked against the plan before it was fixed, and the fixes are in the specification and the locked limits. A second reading of the corrected plan found four more cases (S1 to S4).
+
+Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. The model tests are those of the reference model (``model/tests``). A status of *written* means the covering test or script is in the repository, and its results are in ``runs/`` and the README. *Planned* means the covering run has not been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - A bank, P0 or the estimator clocked behind a gate that its own valid drives keeps valid at 1 after a burst ends. The partition then sees the last group again in every cycle, the estimator integrates a stale phasor, the outputs repeat and the root gate never closes.
+     - high
+     - Every valid bit is on a free clock, and only data registers sit behind valid gates. The estimator's gate stays open while any phasor valid is in flight in its stages.
+     - * ``+test=gaps`` (single-cycle gaps and long idles, outputs and frequency word against the model)
+       * ``+test=idle`` and the idle power run
+     - written, idle power run planned
+   * - R2
+     - The core reset pulses after traffic has stopped and the root gate has closed. The synchronous reset never reaches the gated registers, so accumulators, window and estimate keep their old values. At power-up the root enable is unknown.
+     - high
+     - The registered reset is ORed into every gate enable, and the minimum reset length gives every gated register an edge in reset.
+     - * ``+test=reset_core`` (after a long idle, with a new initial word)
+       * ``+test=reset_sweep`` (minimum length, random start state)
+       * ``tests/four_state_tb.sv``
+     - written
+   * - R3
+     - A two-stage synchronizer on the AHB reset holds the slave in reset for two ``hclk`` cycles after release, so a write in the first cycle is answered OKAY and lost.
+     - high
+     - The system releases ``ahb_hresetn`` synchronously to ``hclk``, as AHB-Lite requires, and the slave uses it directly as a synchronous reset.
+     - * ``+test=reset_fabric`` (write and read in the first cycle after release)
+     - written
+   * - R4
+     - ``ahb_hresetn`` falls while the core loads a held configuration word and clears it, so the core takes a mixture of old and zero bits. After a core reset alone nothing resends the configuration, and the core runs on defaults while reads show programmed values.
+     - high
+     - The held word has no reset, and either reset clears only request and acknowledge. After either reset the ``hclk`` side replays every configuration register.
+     - * ``+test=reset_sweep`` (each domain reset in each cycle of a transfer, behaviour checked against the registers read back)
+       * ``+test=registers``
+     - written
+   * - R5
+     - With 6 test phases an 8-bit binary estimate spans 256 steps, which is 240 degrees. It wraps to 0, unwraps to 254 and back, and the outputs alternate between two wrong phases. 12 phases fail the same way.
+     - medium (high for N other than 8)
+     - The estimate is held modulo a full turn as quadrant and index, and a table of 4N angles converts it.
+     - * model test, phase ramp over several turns at N = 6, 8 and 12
+       * ``+test=workload`` at the built N
+     - written
+   * - R6
+     - Noise-free DP-QPSK at 0.7 or 1.4 lattice units scores its minimum at index 4, 45 degrees off. An equalizer output 3 dB off rotates every output by 45 degrees.
+     - high
+     - The lattice unit is fixed at 64 LSB after the gain stage, and a gain register for each subcarrier scales the scored symbols.
+     - * ``+test=amplitude`` (nominal and plus and minus 20%)
+       * model amplitude test
+     - written
+   * - R7
+     - A window of cycles t-4 to t+3 is centred on symbol 4t-1, 2.5 symbols behind cycle t. The plan also put the estimate three cycles after the score where its stage table needs five.
+     - medium
+     - The window runs from symbol 2 of cycle t-4 to symbol 0 of cycle t+4 (centre 4t+1). The stage table was corrected, which makes the data path 21 cycles.
+     - * every bench run, compared bit for bit with the model
+       * ``+test=workload`` (``FIGURE latency_cycles``)
+     - written
+   * - R8
+     - Window stages gated by stage valid take the wrong cycle's valid. After a burst, an idle and a new burst, the first estimates mix the scores of both bursts, can be 45 degrees off, and give the estimator a false frequency error.
+     - medium
+     - Window, minimum, unwrap and SRAM pointers run on every edge of the root gate, which stays open until the pipeline has drained. Each estimate carries its cycle's valid, and ``phasor_valid`` needs cycles t and t-1 valid.
+     - * ``+test=gaps`` (burst, idle, burst at a different phase)
+     - written
+   * - R9
+     - The kit's placeholder SRAM Liberty charges 1.345 pJ on every edge of both clocks, about 5.7 mW, and sign-off adds the 1.2 mW on top. The 16 SRAMs then count about 110 mW.
+     - high
+     - The flow and sign-off read a run-time copy of the SRAM Liberty with its power groups removed and its timing unchanged.
+     - * first partition sign-off (macro power 2.4 mW)
+     - planned
+   * - R10
+     - At an estimated 1.3 to 1.8 W/mm2, one source point per bump on a 50 um pitch gives about 2.7% drop at the top, over a 2% share.
+     - high
+     - The limit is split 0.5% to the partition and 2.5% to the top, and the limits are locked so. Each bump is a 16 um pad with a source on every M9 strap of its rail under it.
+     - * first partition sign-off (IR drop)
+       * top sign-off (IR drop)
+     - planned
+   * - R11
+     - With 55% of the period outside the partition, a far-row input (north bank to ``u_sc3``, about 450 um) needs 550 to 600 ps against 518. A root gate enabled straight from ``sym_in_valid`` leaves the tree at most 275 ps.
+     - medium
+     - Symbol, frequency and phasor ports get 75% of the period outside. The root gate's enable comes from registers only, and the input register is clocked ahead of the root gate.
+     - * flat timing in all eight placements at both corners, before and after the rebudget
+     - planned
+   * - R12
+     - About 1,200 wires cross the spine at its middle, against about 820 usable vertical tracks beside the estimator and the AHB slave.
+     - medium
+     - Symbol buses run on M7 over their own column, with repeaters in the bands and channels. Channels are 10 um. The spine keeps the control, frequency and phasor wires.
+     - * first top global route (overflow and congestion map)
+     - planned
+   * - R13
+     - The locked cell ceilings (52,000 and 28,000) would pass netlists far above the planned size, and the 18-cycle loop bound has no locked goal.
+     - high (as reported)
+     - No change to the ceilings, because synthesis settings alone move the count by half. The size is held by setting ``TEST_PHASES`` to come nearest 26,000 placed cells and by our own count. The loop latency cannot be resolved at the ports, so no bench goal is locked and it is measured inside.
+     - * cell count at every synthesis, recorded in ``runs/``
+       * ``tests/loop_latency_tb.sv`` (``FIGURE loop_latency_cycles``)
+     - test written, cell count record planned
+   * - R14
+     - Two SRAMs stacked with their pins toward the edge take 56 um, more than the middle third of a 116 um edge.
+     - low
+     - The SRAMs are stacked across mid-height, and each pin group keeps 30 um of edge.
+     - * first partition sign-off (floorplan, pin sides)
+     - planned
+   * - R15
+     - The loop gain and its format are not defined. With about 19 cycles of effective delay, an integral gain above about 0.2 word LSB per phasor-sum LSB oscillates.
+     - medium
+     - The integrator carries fraction bits below the 16-bit word, and the specification derives the gain ranges (KI 1 to 32, KP 0 to 64).
+     - * ``+test=freq_min_gain`` and ``+test=freq_max_gain``
+       * model test, loop tracking at the gain extremes
+     - written
+   * - S1
+     - During a pause in valid the window empties, every test phase scores zero and the minimum falls to index 0. The free-running unwrap moves half a quarter turn towards it, picking a side, and moves again when traffic resumes, which leaves the output 90 degrees off.
+     - high
+     - The estimate and its step change only when their own cycle is valid, and hold otherwise, also while the partition sleeps.
+     - * ``+test=gaps`` (pauses at every index, checked against the transmitted symbols)
+       * model test of pauses
+     - written
+   * - S2
+     - After a core reset alone, symbols were accepted before the configuration replay landed. They were processed with reset gains and word, and were still marked valid once the output mask opened.
+     - high
+     - The input bank accepts nothing until ``READY``, which rises exactly 4 cycles after the first replay lands and at most 40 core cycles after ``core_rst_n`` rises. ``READY`` is readable in ``STATUS``.
+     - * ``+test=reset_core``
+     - written
+   * - S3
+     - The initial frequency word could not load, because the estimator's clock was gated off when the replay delivered it and the partitions' word registers were behind closed root gates. Large offsets then never acquire.
+     - high
+     - The estimator's gate opens for a frequency load, each partition's word register is on its free clock, and ``READY`` waits for the word.
+     - * ``+test=freq_init`` (1/64 turn per symbol programmed)
+     - written
+   * - S4
+     - Balancing the output bank's clock with the partitions' clock latency (about 455 ps at SS) leaves under 40 ps of the 493 ps that the 420 ps output budget allows from the ``core_clk`` port.
+     - high
+     - The output bank is clocked from an early tap outside the partition balancing, and outputs are budgeted from the ``core_clk`` port with insertion delay and OCV. The skew is charged to the partition-to-bank paths.
+     - * top clock tree and flat timing, with the first top route
+     - rule in the physical plan, run planned
+
+Architectural changes made later get the same review before they are built, and their cases are added here.

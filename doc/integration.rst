@@ -1,0 +1,120 @@
+=================
+Integration notes
+=================
+
+MARFA-CPR is the carrier recovery subsystem of one 200G coherent port, and the chip holds four of them. It sits between the equalizer, which drives its north edge, and the soft demapper, which takes its south edge. Each of the eight subcarriers brings four dual-polarization symbols per cycle at 1.0625 GHz (4.25 GBd), and leaves derotated 21 cycles later. A common frequency loop runs over all eight, and an AHB-Lite slave on the fabric clock holds the configuration and status registers. The block is delivered hardened as ``marfa_cpr`` in ASAP7, with eight copies of the partition ``cpr_subcarrier`` inside. Ports and registers are specified in the interface specification.
+
+Clocks
+======
+
+============  ==========  =====================================================================
+clock         period      source and relation
+============  ==========  =====================================================================
+``core_clk``  941 ps      the DSP core clock, from the same tree as the equalizer and demapper
+``hclk``      2.0 ns      the AHB-Lite fabric clock, asynchronous to ``core_clk``
+============  ==========  =====================================================================
+
+Symbols cross into and out of the block on ``core_clk`` with no synchronizer, so the equalizer and demapper must be clocked from the same source. In the ``shift`` mode both clock ports are driven by the tester at 10 ns.
+
+Resets
+======
+
+==================  ======================  ============================  ====================================================
+reset               assertion               minimum length                release
+==================  ======================  ============================  ====================================================
+``core_rst_n``      asynchronous, low       8 ``core_clk`` (7.5 ns)       at any time, synchronized inside the block
+``ahb_hresetn``     low, sampled on hclk    8 ``hclk`` (16 ns)            synchronously to ``hclk``, as AHB-Lite requires
+==================  ======================  ============================  ====================================================
+
+The clock of each domain must run while its reset is low, because the block resets its registers synchronously and the minimum lengths count edges.
+
+* While the core is in reset, ``sym_in_valid_*`` is ignored and ``sym_out_valid_*`` is 0. In-flight symbols are dropped.
+* After ``core_rst_n`` rises, the configuration is replayed from the registers, and ``READY`` rises at most 40 ``core_clk`` cycles later, provided ``hclk`` runs and ``ahb_hresetn`` is high. No symbol is accepted before ``READY``.
+* While ``ahb_hresetn`` is low the slave accepts no transfer (``ahb_hreadyout`` stays 1). A transfer in the first cycle after release is accepted normally.
+* A fabric reset alone returns every register to its reset value, and the replay of ``RUN`` = 0 stops the input. Symbols already accepted drain normally.
+* Both resets together behave as a core reset followed by a replay of the reset values.
+
+Bring-up
+========
+
+#. Hold both resets for their minimum lengths with both clocks running, then release them.
+#. Program ``GAIN_LO`` and ``GAIN_HI`` for the equalizer's output amplitude A (in LSB per coordinate) as ``rnd(4096 / A)``, so 64 for A = 64.
+#. Program ``LOOP_GAIN`` with KI from 1 to 32 and KP from 0 to 64, and ``SC_ENABLE`` for the subcarriers in use.
+#. Program ``FREQ_INIT`` when the expected offset exceeds about 1/512 turn per symbol, because larger offsets are not acquired from a zero word.
+#. Read ``STATUS`` until ``READY`` is 1 and ``CFG_BUSY`` is 0. ``ACTIVE_CTRL``, ``ACTIVE_LOOP``, ``ACTIVE_GAIN_LO`` and ``ACTIVE_GAIN_HI`` then show what the core runs on.
+#. Write ``CTRL`` with ``RUN`` and ``LOOP_EN`` set.
+
+A symbol group is accepted when it is sampled with ``sym_in_valid_k``, ``READY``, ``RUN`` and ``SC_ENABLE[k]`` all at 1. There is no backpressure, and gaps in valid are allowed anywhere. A later configuration write takes effect in the core within one cycle of landing, and a new ``FREQ_INIT`` restarts the loop filter from that word.
+
+Port timing
+===========
+
+Every top-level port is budgeted against a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+=====================  =====  ==========  ========================================
+ports                  mode   clock       budget outside the block
+=====================  =====  ==========  ========================================
+``sym_in_*``           func   core_clk    input 380 ps
+``sym_out_*``          func   core_clk    output 420 ps
+``ahb_*`` inputs       func   hclk        input 1.0 ns
+``ahb_*`` outputs      func   hclk        output 1.0 ns
+``scan_in``            shift  10 ns       input 3.0 ns
+``scan_out``           shift  10 ns       output 3.0 ns
+=====================  =====  ==========  ========================================
+
+Minimum input and output delays are 0. The output budget is counted from ``core_clk`` at the block's port, so the block's own clock insertion delay and its on-chip variation are inside the block's share (design review, S4). Each bank's ports are registered in the north or south band, next to their pins.
+
+Modes
+=====
+
+=========  ===========  =============================================================================
+mode       ``scan_en``  behaviour
+=========  ===========  =============================================================================
+func       0            normal operation at the clock periods above
+shift      1            both clocks at 10 ns from the tester, every clock gate passes its clock
+=========  ===========  =============================================================================
+
+Capture is not a timed mode of this block.
+
+Scan
+====
+
+The block has 70 chains of at most 700 flops, and no chain mixes clocks.
+
+======================  ===================================  ============
+``scan_in`` index       chain                                clock
+======================  ===================================  ============
+0 to 4                  top chains 0 to 4                    ``core_clk``
+5                       top chain 5                          ``hclk``
+6 + 8k + j              chain j of ``u_sc<k>`` (j, k 0-7)    ``core_clk``
+======================  ===================================  ============
+
+``scan_out`` uses the same numbering. Synchronizer flops are not on any chain.
+
+Hand-off views
+==============
+
+The Makefile builds these views from a clean checkout.
+
+=====================  ======================================================================
+view                   content
+=====================  ======================================================================
+GDS                    the merged layout of the top, with the partitions inside
+LEF                    the block abstract with signal and supply pins (VDD, VSS)
+Liberty                one for each corner: SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
+netlist                the final gate-level Verilog of the top and the partition
+SPEF                   extracted parasitics of the top and of the partition
+SDC                    one for each mode: ``func`` and ``shift``
+=====================  ======================================================================
+
+Timing inside each partition rests on the SRAM's typical-only view, derated by 10% at every corner, so slack figures on SRAM paths are estimates.
+
+Power
+=====
+
+The IR-drop budget of the block assumes a bump pad of 16 um for each rail every 50 um in x and y over the whole block, with the VSS pads 25 um from the VDD pads (physical plan, IR drop). A sparser bump field needs the drop recomputed. The block's supply pins are VDD and VSS, with no power switching.
+
+Sign-off status
+===============
+
+Sign-off status and the measured results against the targets are in the README. Items that are not signed off yet are listed with their figures in ``signoff/pending``.
