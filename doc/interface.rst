@@ -39,7 +39,7 @@ port                     dir    width   clock       function
 Symbol interface
 ----------------
 
-The equalizer presents four symbols of subcarrier k with ``sym_in_valid_k`` at 1. There is no backpressure. A symbol group is accepted when it is sampled with ``sym_in_valid_k``, ``READY``, ``RUN`` and ``SC_ENABLE[k]`` all at 1, and ignored otherwise. The accepted group leaves on ``sym_out_*_k`` exactly 21 cycles later: a group sampled at edge n is driven after edge n+20. ``sym_out_valid_k`` is 0 for every other cycle, and ``sym_out_data_k`` then holds the last valid output. Gaps in valid are allowed anywhere and do not advance the frequency phase.
+The equalizer presents four symbols of subcarrier k with ``sym_in_valid_k`` at 1. There is no backpressure. A symbol group is accepted when it is sampled with ``sym_in_valid_k``, ``READY``, ``RUN`` and ``SC_ENABLE[k]`` all at 1, and ignored otherwise. The accepted group leaves on ``sym_out_*_k`` exactly 21 cycles later: a group sampled at edge n is driven after edge n+20. ``sym_out_valid_k`` is 0 for every other cycle, and ``sym_out_data_k`` then holds the last valid output (undefined before the first valid output after power-up or a core reset). Gaps in valid are allowed anywhere and do not advance the frequency phase.
 
 AHB-Lite slave
 --------------
