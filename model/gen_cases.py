@@ -1,0 +1,388 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import channel
+import subsystem
+from subsystem import MarfaCpr, SUBCARRIERS, CTRL, SC_ENABLE, FREQ_INIT, LOOP_GAIN, GAIN_LO, GAIN_HI
+
+PHASES = 8
+LATENCY = 21
+DRAIN = 40
+STATUS_WAIT = 200
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+NOISE = 2.0
+NOMINAL = 64
+
+
+def word_turns(word):
+    return word / 65536
+
+
+def gain_words(gains):
+    low = sum(g << (8 * k) for k, g in enumerate(gains[:4]))
+    high = sum(g << (8 * k) for k, g in enumerate(gains[4:]))
+    return low, high
+
+
+def config(run=True, loop=True, enable=0xFF, freq_init=0, ki=16, kp=16, gains=(NOMINAL,) * SUBCARRIERS):
+    low, high = gain_words(list(gains))
+    return [
+        (SC_ENABLE, enable),
+        (FREQ_INIT, freq_init & 0xFFFF),
+        (LOOP_GAIN, ki | (kp << 8)),
+        (GAIN_LO, low),
+        (GAIN_HI, high),
+        (CTRL, int(run) | (int(loop) << 1)),
+    ]
+
+
+class Result:
+    def __init__(self, top, traffic, writes):
+        self.traffic = traffic
+        self.writes = writes
+        self.trace = subsystem.Trace(len(traffic.valid) + DRAIN)
+        self.out_valid, self.out_data, self.out_known = top.run(traffic.valid, traffic.data, DRAIN, self.trace)
+        top.idle(STATUS_WAIT)
+        self.final = [(offset, top.read(offset)) for offset in subsystem.FINAL_REGISTERS]
+
+    def quadrants(self, k, cycles=None):
+        valid = self.traffic.valid[:, k].copy()
+        if cycles is not None:
+            mask = np.zeros_like(valid)
+            mask[cycles] = True
+            valid &= mask
+        return channel.output_quadrants(self.out_valid[:, k], self.out_data[:, k], self.traffic.tx[:, k], valid, LATENCY)
+
+    def locked_quadrant(self, k, cycles=None):
+        """The single quadrant of every output symbol, or None."""
+        found = np.unique(self.quadrants(k, cycles))
+        return int(found[0]) if len(found) == 1 and found[0] >= 0 else None
+
+
+def simulate(top, writes, traffic, reset=None):
+    if reset == "core_reset":
+        top.core_reset()
+    elif reset == "fabric_reset":
+        top.fabric_reset()
+    for offset, value in writes:
+        top.write(offset, value)
+    top.settle()
+    return Result(top, traffic, writes)
+
+
+# FILE WRITERS
+def bus_lines(flags, coords):
+    raw = (coords & 0xFF).astype(np.uint8).reshape(len(flags), 16)[:, ::-1]
+    return [f"{flag:x}{row.tobytes().hex()}\n" for flag, row in zip(flags, raw)]
+
+
+def write_folder(folder, result, meta, start):
+    folder.mkdir(parents=True, exist_ok=True)
+    traffic = result.traffic
+    with open(folder / "config.txt", "w") as f:
+        f.writelines(f"{offset:03x} {value:08x}\n" for offset, value in result.writes)
+    for k in range(SUBCARRIERS):
+        with open(folder / f"stim_{k}.hex", "w") as f:
+            f.writelines(bus_lines(traffic.valid[:, k].astype(int), traffic.data[:, k]))
+        flags = np.where(result.out_valid[:, k], 1, np.where(result.out_known[:, k], 2, 0))
+        data = np.where((flags > 0)[:, None, None], result.out_data[:, k], 0)
+        with open(folder / f"expect_{k}.hex", "w") as f:
+            f.writelines(bus_lines(flags, data))
+    with open(folder / "final.txt", "w") as f:
+        f.writelines(f"{offset:03x} {value:08x}\n" for offset, value in result.final)
+    lines = [f"cycles {len(traffic.valid)}", f"test_phases {PHASES}", f"start {start}"]
+    lines += [f"{key} {value}" for key, value in meta]
+    with open(folder / "meta.txt", "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
+def write_case(name, segments, meta):
+    folder = CASES_DIR / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    command = ("generator", f"python3 model/gen_cases.py {name}")
+    if len(segments) == 1:
+        result, start, extra = segments[0]
+        write_folder(folder, result, [command] + meta + extra, start)
+        return
+    folder.mkdir(parents=True)
+    total = sum(len(result.traffic.valid) for result, _, _ in segments)
+    lines = [f"cycles {total}", f"test_phases {PHASES}", f"segments {len(segments)}", " ".join(command)]
+    lines += [f"{key} {value}" for key, value in meta]
+    (folder / "meta.txt").write_text("\n".join(lines) + "\n")
+    for index, (result, start, extra) in enumerate(segments):
+        write_folder(folder / f"seg{index}", result, [command] + extra, start)
+
+
+def channel_meta(amplitude, phase, frequency_word, noise=NOISE):
+    return [
+        ("amplitude", " ".join(str(a) for a in amplitude)),
+        ("carrier_phase_turns", " ".join(f"{p:.6f}" for p in phase)),
+        ("frequency_offset_word", frequency_word),
+        ("frequency_offset_turns_per_symbol", f"{word_turns(frequency_word):.8f}"),
+        ("noise_lsb_rms_per_coordinate", noise),
+    ]
+
+
+def require(condition, message):
+    if not condition:
+        sys.exit(f"gen_cases: {message}")
+
+
+def require_locked(name, result, subcarriers=range(SUBCARRIERS), cycles=None):
+    quadrants = []
+    for k in subcarriers:
+        quadrant = result.locked_quadrant(k, cycles)
+        require(quadrant is not None, f"{name}: subcarrier {k} does not hold one quadrant")
+        quadrants.append(quadrant)
+    return quadrants
+
+
+def spread_phases(base, spacing=0.173):
+    return [(base + spacing * k) % 1.0 for k in range(SUBCARRIERS)]
+
+
+# CASES
+def case_workload():
+    cycles = 1600
+    amplitude = [NOMINAL] * SUBCARRIERS
+    phase = spread_phases(0.05)
+    offset = 16
+    traffic = channel.Traffic(101, np.ones((cycles, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset))
+    result = simulate(MarfaCpr(PHASES), config(freq_init=0, ki=16, kp=16), traffic)
+    quadrants = require_locked("workload", result)
+    meta = channel_meta(amplitude, phase, offset) + [
+        ("valid_pattern", "full rate on every subcarrier"),
+        ("loop", "LOOP_EN 1 KI 16 KP 16 FREQ_INIT 0"),
+        ("output_quadrant", " ".join(map(str, quadrants))),
+    ]
+    return [(result, "core_reset", [])], meta
+
+
+def case_gaps():
+    rng = np.random.default_rng(202)
+    gapped = 500
+    burst = 200
+    idle = 100
+    second = 300
+    pause_count = 6
+    pause_burst = 50
+    tail = 60
+    pauses = [int(rng.integers(20, 41)) for _ in range(pause_count)]
+
+    # Every subcarrier sits one estimate step (1/32 turn) from its neighbour, so
+    # before every pause the eight estimates cover every index 0 to 7.
+    step_turns = 1 / (4 * PHASES)
+    phase = [k * step_turns for k in range(SUBCARRIERS)]
+    jump = 3 * step_turns + 0.25
+
+    second_start = gapped + burst + idle
+    pause_start = second_start + second
+    cycles = pause_start + pause_count * pause_burst + sum(pauses) + tail + 2 * SUBCARRIERS
+    valid = np.zeros((cycles, SUBCARRIERS), dtype=bool)
+    pause_windows = []
+    for k in range(SUBCARRIERS):
+        valid[:gapped, k] = channel.single_gaps(rng, gapped, 0.2)
+        valid[gapped:gapped + burst, k] = True
+        valid[second_start:pause_start, k] = True
+        c = pause_start
+        windows = []
+        # Pauses are staggered by two cycles per subcarrier.
+        stagger = 2 * k
+        valid[c:c + stagger, k] = True
+        c += stagger
+        for length in pauses:
+            valid[c:c + pause_burst, k] = True
+            c += pause_burst
+            windows.append((c, c + length))
+            c += length
+        valid[c:c + tail, k] = True
+        pause_windows.append(windows)
+
+    offset = 40
+    steps = [[(second_start, jump)] for _ in range(SUBCARRIERS)]
+    amplitude = [NOMINAL] * SUBCARRIERS
+    traffic = channel.Traffic(203, valid, amplitude, phase, word_turns(offset), steps)
+    result = simulate(MarfaCpr(PHASES), config(freq_init=offset, ki=16, kp=16), traffic)
+
+    # CHECKS AGAINST THE TRANSMITTED SYMBOLS
+    require_locked("gaps first bursts", result, cycles=np.arange(0, second_start))
+    after_jump = require_locked("gaps second burst and pauses", result, cycles=np.arange(second_start + 10, cycles))
+    for number in range(pause_count):
+        indices = set()
+        for k in range(SUBCARRIERS):
+            start, _ = pause_windows[k][number]
+            last = np.flatnonzero(valid[:start, k])[-1]
+            indices.add(int(result.trace.estimate[last + 15, k]) % PHASES)
+        require(indices == set(range(PHASES)), f"gaps: pause {number} does not see every index ({sorted(indices)})")
+
+    meta = channel_meta(amplitude, phase, offset) + [
+        ("valid_pattern", f"single-cycle gaps at 0.2 for {gapped} cycles, burst {burst}, idle {idle}, burst {second}, "
+                          f"then {pause_count} pauses after bursts of {pause_burst}, staggered 2 cycles per subcarrier"),
+        ("pause_lengths", " ".join(map(str, pauses))),
+        ("carrier_phase_step", f"cycle {second_start} plus {jump:.6f} turns on every subcarrier"),
+        ("loop", f"LOOP_EN 1 KI 16 KP 16 FREQ_INIT {offset}"),
+        ("pause_indices", "every pause sees the estimate at each index 0 to 7 over the subcarriers"),
+        ("output_quadrant_after_step", " ".join(map(str, after_jump))),
+    ]
+    return [(result, "core_reset", [])], meta
+
+
+def case_amplitude():
+    cycles = 1200
+    amplitude = [64, 77, 51, 77, 51, 64, 77, 51]
+    gains = [64, 53, 80, 64, 64, 64, 53, 80]
+    compensated = [k for k in range(SUBCARRIERS) if amplitude[k] == NOMINAL or gains[k] != NOMINAL]
+    phase = spread_phases(0.11)
+    offset = 16
+    traffic = channel.Traffic(303, np.ones((cycles, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset))
+    result = simulate(MarfaCpr(PHASES), config(freq_init=0, ki=16, kp=16, gains=gains), traffic)
+    quadrants = require_locked("amplitude", result, compensated)
+    seen = []
+    for k in range(SUBCARRIERS):
+        if k not in compensated:
+            values, counts = np.unique(result.quadrants(k), return_counts=True)
+            seen.append(f"{k}: " + ", ".join(f"{'none' if v < 0 else 'q' + str(v)} {c}" for v, c in zip(values, counts)))
+    meta = channel_meta(amplitude, phase, offset) + [
+        ("gain", " ".join(map(str, gains))),
+        ("gain_compensated", " ".join(map(str, [k for k in compensated if amplitude[k] != NOMINAL]))),
+        ("gain_left_at_64", " ".join(map(str, [k for k in range(SUBCARRIERS) if gains[k] == NOMINAL and amplitude[k] != NOMINAL]))),
+        ("locked_subcarriers", " ".join(map(str, compensated))),
+        ("output_quadrant_locked", " ".join(map(str, quadrants))),
+        ("uncompensated_symbols_by_quadrant", "; ".join(seen)),
+        ("note", "a symbol counts for a quadrant within 22.5 degrees of it, so a 45 degree lock shows as none"),
+    ]
+    return [(result, "core_reset", [])], meta
+
+
+def frequency_case(name, seed, cycles, offset, freq_init, ki, kp, settle_cycles):
+    amplitude = [NOMINAL] * SUBCARRIERS
+    phase = spread_phases(0.29)
+    traffic = channel.Traffic(seed, np.ones((cycles, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset))
+    result = simulate(MarfaCpr(PHASES), config(freq_init=freq_init, ki=ki, kp=kp), traffic)
+    quadrants = require_locked(name, result)
+    word = result.trace.word
+    settled = word[settle_cycles:cycles].astype(np.int64)
+    settled = np.where(settled >= 32768, settled - 65536, settled)
+    mean_error = abs(float(settled.mean()) - offset)
+    peak_error = int(np.max(np.abs(settled - offset)))
+    require(mean_error <= 1, f"{name}: mean word is {mean_error:.2f} LSB from the offset after cycle {settle_cycles}")
+    meta = channel_meta(amplitude, phase, offset) + [
+        ("loop", f"LOOP_EN 1 KI {ki} KP {kp} FREQ_INIT {freq_init}"),
+        ("word_after_cycle", f"{settle_cycles} mean error {mean_error:.2f} LSB, peak error {peak_error} LSB"),
+        ("output_quadrant", " ".join(map(str, quadrants))),
+    ]
+    return [(result, "core_reset", [])], meta
+
+
+def case_freq_min_gain():
+    return frequency_case("freq_min_gain", 404, 4000, 64, 0, 1, 0, 3000)
+
+
+def case_freq_max_gain():
+    return frequency_case("freq_max_gain", 505, 2000, 64, 0, 32, 64, 300)
+
+
+def case_freq_init():
+    return frequency_case("freq_init", 606, 1000, 1024, 1024, 8, 0, 0)
+
+
+def case_reset_core():
+    first = 600
+    second = 600
+    amplitude = [NOMINAL] * SUBCARRIERS
+    phase = spread_phases(0.37)
+    offset = 16
+    traffic = channel.Traffic(707, np.ones((first + second, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset))
+    top = MarfaCpr(PHASES)
+    seg0 = simulate(top, config(freq_init=0, ki=16, kp=16), traffic.cut(0, first))
+    require_locked("reset_core seg0", seg0)
+
+    # Only the changed registers are written. The rest reaches the core through
+    # the replay that follows the core reset.
+    writes = [(FREQ_INIT, offset), (LOOP_GAIN, 4 | (8 << 8)), (SC_ENABLE, 0xDF)]
+    seg1 = simulate(top, writes, traffic.cut(first, first + second), "core_reset")
+    enabled = [k for k in range(SUBCARRIERS) if k != 5]
+    require_locked("reset_core seg1", seg1, enabled)
+    require(not seg1.out_valid[:, 5].any(), "reset_core: disabled subcarrier 5 gives output")
+    meta = channel_meta(amplitude, phase, offset) + [
+        ("reset", "core_rst_n low for 8 core cycles after seg0 drains"),
+        ("seg1_config", "only the changed registers are written, the others keep their seg0 values"),
+    ]
+    return [
+        (seg0, "core_reset", [("loop", "LOOP_EN 1 KI 16 KP 16 FREQ_INIT 0")]),
+        (seg1, "core_reset", [("loop", f"LOOP_EN 1 KI 4 KP 8 FREQ_INIT {offset}"),
+                              ("disabled_subcarriers", "5 (valid input is presented and must be ignored)")]),
+    ], meta
+
+
+def case_reset_fabric():
+    first = 600
+    second = 600
+    amplitude = [NOMINAL] * SUBCARRIERS
+    phase = spread_phases(0.43)
+    offset = 16
+    traffic = channel.Traffic(808, np.ones((first + second, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset))
+    top = MarfaCpr(PHASES)
+    seg0 = simulate(top, config(freq_init=0, ki=16, kp=16), traffic.cut(0, first))
+    before = require_locked("reset_fabric seg0", seg0)
+
+    gains = [64, 64, 66, 64, 62, 64, 64, 64]
+    seg1 = simulate(top, config(freq_init=offset, ki=8, kp=0, gains=gains), traffic.cut(first, first + second), "fabric_reset")
+    after = require_locked("reset_fabric seg1", seg1)
+    require(before == after, "reset_fabric: the quadrant changed across the fabric reset")
+    meta = channel_meta(amplitude, phase, offset) + [
+        ("reset", "ahb_hresetn low for 8 hclk cycles after seg0 drains"),
+        ("output_quadrant", " ".join(map(str, after)) + " (the same in both segments)"),
+    ]
+    return [
+        (seg0, "core_reset", [("loop", "LOOP_EN 1 KI 16 KP 16 FREQ_INIT 0")]),
+        (seg1, "fabric_reset", [("loop", f"LOOP_EN 1 KI 8 KP 0 FREQ_INIT {offset}"),
+                                ("gain", " ".join(map(str, gains)))]),
+    ], meta
+
+
+def case_idle():
+    cycles = 400
+    traffic = channel.Traffic(909, np.zeros((cycles, SUBCARRIERS), dtype=bool), [NOMINAL] * SUBCARRIERS,
+                              [0.0] * SUBCARRIERS, 0.0)
+    traffic.data[:] = 0
+    result = simulate(MarfaCpr(PHASES), config(freq_init=16, ki=16, kp=16), traffic)
+    require(not result.out_valid.any(), "idle: output valid without input")
+    meta = [("valid_pattern", "no valid input, data held at 0"), ("loop", "LOOP_EN 1 KI 16 KP 16 FREQ_INIT 16")]
+    return [(result, "core_reset", [])], meta
+
+
+CASES = {
+    "workload": case_workload,
+    "gaps": case_gaps,
+    "amplitude": case_amplitude,
+    "freq_min_gain": case_freq_min_gain,
+    "freq_max_gain": case_freq_max_gain,
+    "freq_init": case_freq_init,
+    "reset_core": case_reset_core,
+    "reset_fabric": case_reset_fabric,
+    "idle": case_idle,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("cases", nargs="*", help="cases to write, all by default: " + " ".join(CASES))
+    args = parser.parse_args()
+    unknown = [name for name in args.cases if name not in CASES]
+    if unknown:
+        parser.error("unknown case " + " ".join(unknown))
+    for name in args.cases or CASES:
+        segments, meta = CASES[name]()
+        write_case(name, segments, meta)
+        print(f"{name}: {sum(len(r.traffic.valid) for r, _, _ in segments)} cycles")
+
+
+if __name__ == "__main__":
+    main()
