@@ -1,0 +1,50 @@
+THREADS := 4
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# SYNTHESIS
+# Inputs come from the environment: SYNTH_TOP, SYNTH_OUT, SYNTH_RTL, SYNTH_LIBS,
+# SYNTH_SDC, SYNTH_DONT_USE, SYNTH_BLACKBOX and SYNTH_KEEP.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT)
+# Warnings of synthesis that name a constraint it could not apply
+SYNTH_SDC_FAULTS := SDC-002
+
+# LAYOUT
+# $(1) stage script, $(2) log file
+PNR = laypnr -threads $(THREADS) -exit -no_splash -log $(2) $(1)
+# Warnings of the timer that name a constraint that matched nothing
+PNR_SDC_FAULTS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# EQUIVALENCE
+# Reference of the RTL without the scan outputs: $(1) top, $(2) output, $(3) libraries,
+# $(4) sources
+EQUIV_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out \
+  --threads $(THREADS) -o $(2) --findings $(2).findings $(4)
+# Job written into the folder $(1), with the reference in ref/, the netlist in net/ and
+# the stages of synthesis in stages/: $(2) top, $(3) clock, $(4) libraries. Scan is
+# compared with scan_en held at 0 and the scan outputs removed from both sides.
+EQUIV_JOB = { \
+  echo "input_paths:"; \
+  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(4)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['$(3)']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; \
+  } > $(1)/job.yaml
+# Runs the job in its own folder, which must be a real path
+EQUIV = cd $(1) && eqcheck --config job.yaml
+
+# SIMULATION
+SIM = poppy
