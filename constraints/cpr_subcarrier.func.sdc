@@ -10,7 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] cpr_subcarrier.common.sdc]
 
 # SCAN
-# The scan ports carry no functional data and are timed in shift mode only.
-set_false_path -from [get_ports {scan_in[*]}]
-# Same reason as above, for the chain ends.
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains are only used in shift mode, but their ports keep the functional budget
+# here so that no endpoint of this mode is left unconstrained.
+set_input_delay {*}$outside -max 706 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 706 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a Liberty file without its power data, leaving every timing group as it was."""
 import re
 import sys
 

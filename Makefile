@@ -1,0 +1,185 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+PARTITION := cpr_subcarrier
+PART_DIR := build/$(PARTITION)
+PART_SETTINGS := flow/partition/settings.tcl
+PART_SDC := constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc constraints/$(PARTITION).common.sdc
+SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+# Values of the layout settings, so that synthesis reads the same libraries and cell bars
+setting = $(shell printf 'source %s\nputs [join $$%s]\n' $(1) $(2) | BUILD_DIR=$(3) tclsh)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+PART_RTL := $(call design_files,designs/$(PARTITION).json)
+PART_LIBS := $(call setting,$(PART_SETTINGS),slow_libs,$(PART_DIR))
+PART_DONT_USE := $(call setting,$(PART_SETTINGS),dont_use_cells,$(PART_DIR))
+PART_LIB_FILES := $(filter-out $(PART_DIR)/%,$(PART_LIBS))
+SYNC_MODULES := cpr_sync cpr_reset_sync
+
+.PHONY: all synth synth-top place place-top views ci ci-flow equivalence check-floorplan check-floorplan-bad picture clean-partition clean-top FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs differs from the one in its stamp, whatever
+# the file dates say. $(1) inputs, $(2) output that must exist, $(3) command.
+define run_stage
+	@mkdir -p $(dir $@)
+	@hash=$$(cat $(1) | sha256sum | cut -d' ' -f1); \
+	if [ -e $(2) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(notdir $(basename $@)): inputs unchanged"; \
+	else \
+	  rm -f $@; echo "$(notdir $(basename $@)): running"; \
+	  $(3) && echo $$hash > $@; \
+	fi
+	@test -e $@
+endef
+
+# SRAM VIEW
+# Run-time copy of the SRAM Liberty without its power groups: each SRAM is counted
+# at 1.2 mW by sign-off instead.
+$(PART_DIR)/sram_lib.stamp: scripts/strip_liberty_power.py $(SRAM_LIB) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/fakeregfile_64x64.lib,\
+	  python3 scripts/strip_liberty_power.py $(SRAM_LIB) $(PART_DIR)/fakeregfile_64x64.lib)
+
+# SYNTHESIS
+$(PART_DIR)/synth.stamp: $(PART_DIR)/sram_lib.stamp $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+                         $(PART_SETTINGS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/synth.v,\
+	  rm -rf $(PART_DIR)/stages && \
+	  SYNTH_TOP=$(PARTITION) SYNTH_OUT=$(PART_DIR) SYNTH_RTL="$(PART_RTL)" SYNTH_LIBS="$(PART_LIBS)" \
+	  SYNTH_SDC=constraints/$(PARTITION).func.sdc SYNTH_DONT_USE="$(PART_DONT_USE)" \
+	  SYNTH_BLACKBOX=fakeregfile_64x64 SYNTH_KEEP="$(SYNC_MODULES)" \
+	  $(SYNTH) > $(PART_DIR)/synth.log 2>&1 && \
+	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(PART_DIR)/synth.log && \
+	  python3 scripts/cell_report.py $(PART_DIR)/synth.v | tee $(PART_DIR)/synth.summary.txt)
+
+synth: $(PART_DIR)/synth.stamp
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, with a log and
+# its worst slack beside it. $(1) build folder, $(2) script folder, $(3) stage, $(4) the
+# stage before, $(5) other inputs.
+define layout_stage
+$(1)/$(3).stamp: $(1)/$(4).stamp $(2)/$(3).tcl $(5) FORCE
+	$$(call run_stage,$$(filter-out FORCE,$$^),$(1)/$(3).odb,\
+	  BUILD_DIR=$(1) $$(call PNR,$(2)/$(3).tcl,$(1)/$(3).log) > /dev/null && \
+	  ! grep -E '$$(PNR_SDC_FAULTS)' $(1)/$(3).log && \
+	  grep -E '^(worst slack|tns)' $(1)/$(3).log | tee $(1)/$(3).timing.txt)
+endef
+
+PART_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
+PART_FLOW_INPUTS := $(PART_SETTINGS) $(PART_SDC) $(PART_LIB_FILES) tools/tools.mk
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,floorplan,synth,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,pdn,floorplan,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,scan_swap,pdn,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,place_global,scan_swap,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,scan_stitch,place_global,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,place_detail,scan_stitch,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,repair,place_detail,$(PART_FLOW_INPUTS)))
+
+# Abstract and timing views of the placed partition, for the top
+$(PART_DIR)/views.stamp: $(PART_DIR)/repair.stamp flow/partition/views.tcl $(PART_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/views/$(PARTITION).lef,\
+	  for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner BUILD_DIR=$(PART_DIR) \
+	      $(call PNR,flow/partition/views.tcl,$(PART_DIR)/views_$$corner.log) > /dev/null && \
+	    ! grep -E '$(PNR_SDC_FAULTS)' $(PART_DIR)/views_$$corner.log || exit 1; \
+	  done)
+
+views: $(PART_DIR)/views.stamp
+
+place: $(PART_DIR)/repair.stamp check-floorplan picture
+	@for stage in $(PART_STAGES); do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(PART_DIR)/$$stage.timing.txt)"; \
+	done | tee $(PART_DIR)/timing_by_stage.txt
+
+# CI FLOW
+# Through global placement, the stitched chains and legalization. The stitch stage ends
+# with the checks of unconstrained endpoints, macros and supplies, legalization checks
+# the rows and the grid, and the floorplan check follows on the legal database.
+ci-flow: $(PART_DIR)/place_detail.stamp
+	BUILD_DIR=$(PART_DIR) CHECK_STAGE=place_detail \
+	  $(call PNR,scripts/check_floorplan.tcl,$(PART_DIR)/check_floorplan_ci.log) | grep -E '^(PASS|FAIL|all)'
+
+ci: ci-flow equivalence check-floorplan-bad
+
+# EQUIVALENCE
+# The netlist of the last stage of the CI flow against the RTL, scan held off.
+EQ_DIR = $(realpath $(PART_DIR))/equivalence
+equivalence: $(PART_DIR)/place_detail.stamp
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	$(call EQUIV_REFERENCE,$(PARTITION),$(EQ_DIR)/ref/ref.v,$(PART_LIBS),$(PART_RTL)) > $(EQ_DIR)/ref/ref.log 2>&1
+	python3 scripts/remove_ports.py $(PART_DIR)/place_detail.v scan_out $(EQ_DIR)/net/net.v
+	cp -r $(PART_DIR)/stages $(EQ_DIR)/stages
+	$(call EQUIV_JOB,$(EQ_DIR),$(PARTITION),core_clk,$(PART_LIB_FILES) $(realpath $(PART_DIR))/fakeregfile_64x64.lib)
+	$(call EQUIV,$(EQ_DIR))
+
+# FLOORPLAN CHECK
+check-floorplan: $(PART_DIR)/repair.stamp
+	BUILD_DIR=$(PART_DIR) $(call PNR,scripts/check_floorplan.tcl,$(PART_DIR)/check_floorplan.log) \
+	  | grep -E '^(PASS|FAIL|all)'
+
+# The same check on a floorplan that breaks its targets must fail.
+check-floorplan-bad: $(PART_DIR)/place_detail.stamp
+	@if BUILD_DIR=$(PART_DIR) CHECK_STAGE=place_detail CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	    $(call PNR,scripts/check_floorplan.tcl,$(PART_DIR)/check_floorplan_bad.log) > /dev/null; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(PART_DIR)/check_floorplan_bad.log; echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# PICTURE
+# OpenROAD draws the placed DEF without a window.
+picture: $(PART_DIR)/repair.stamp
+	BUILD_DIR=$(PART_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/partition/picture.tcl \
+	  > $(PART_DIR)/picture.log 2>&1
+
+# TOP SYNTHESIS
+# The partition is a black box here; the top places it as a hardened block.
+TOP := marfa_cpr
+TOP_DIR := build/$(TOP)
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
+TOP_RTL := $(call design_files,design.json)
+TOP_LIBS := $(call setting,$(TOP_SETTINGS),slow_libs,$(TOP_DIR))
+TOP_DONT_USE := $(call setting,$(TOP_SETTINGS),dont_use_cells,$(TOP_DIR))
+
+$(TOP_DIR)/synth.stamp: $(PART_DIR)/views.stamp $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/synth.v,\
+	  rm -rf $(TOP_DIR)/stages && \
+	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_DIR) SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_LIBS)" \
+	  SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	  SYNTH_BLACKBOX="$(PARTITION)" SYNTH_KEEP="$(SYNC_MODULES)" \
+	  $(SYNTH) > $(TOP_DIR)/synth.log 2>&1 && \
+	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(TOP_DIR)/synth.log && \
+	  python3 scripts/cell_report.py $(TOP_DIR)/synth.v | tee $(TOP_DIR)/synth.summary.txt)
+
+synth-top: $(TOP_DIR)/synth.stamp
+
+# TOP LAYOUT
+TOP_STAGES := floorplan pdn scan_swap place_global scan_stitch
+TOP_FLOW_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,pdn,floorplan,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_swap,pdn,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,place_global,scan_swap,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_stitch,place_global,$(TOP_FLOW_INPUTS)))
+
+place-top: $(TOP_DIR)/scan_stitch.stamp
+	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP_DIR)/picture.log 2>&1
+	@for stage in $(TOP_STAGES); do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
+	done | tee $(TOP_DIR)/timing_by_stage.txt
+
+clean-partition:
+	rm -rf $(PART_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)

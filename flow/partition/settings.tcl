@@ -1,0 +1,73 @@
+# DESIGN
+set design cpr_subcarrier
+set sdc_file constraints/cpr_subcarrier.func.sdc
+set build_dir $::env(BUILD_DIR)
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
+# Libraries by corner, each ending with the run-time copy of the SRAM's typical view
+# without its power groups
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set ${corner}_libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  lappend ${corner}_libs $build_dir/fakeregfile_64x64.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# FLOORPLAN
+set core_utilization 0.52     ;# cells with their scan twins, taps and SRAMs over the core
+set aspect_ratio 1.5          ;# height over width
+set core_margin 1.08
+set sram_edge_offset 12.0     ;# die west edge to SRAM west edge
+set sram_halo 2.0
+set pin_layer M4
+set pin_band_north 30.0       ;# symbol inputs
+set pin_band_south 30.0       ;# symbol outputs
+set pin_pitch_middle 0.576
+set pin_order {sym_in_valid sym_in_data[*] core_clk core_srst_n freq_word[*] phasor_valid phasor_re[*]
+               phasor_im[*] cfg_* status_* scan_en scan_in[*] scan_out[*] sym_out_valid sym_out_data[*]}
+
+# POWER GRID
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+
+# SCAN
+set scan_chains 8
+set scan_chain_limit 700
+set scan_strip_height 8.0     ;# chains snake through strips about this tall
+set scan_exclude_modules {cpr_sync cpr_reset_sync}
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# TIMING
+set rc_file $platform/setRC.tcl
+
+# Opens the database of an earlier stage with the views and constraints that timing needs.
+proc open_stage {odb {corner slow}} {
+  foreach lib [set ::${corner}_libs] {
+    read_liberty $lib
+  }
+  read_db $odb
+  read_sdc $::sdc_file
+  source $::rc_file
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
