@@ -54,7 +54,7 @@ All registers are 32 bits. Unused bits read 0 and ignore writes.
 =======  ================  ======  ============  ====================================================================
 offset   name              access  reset         fields
 =======  ================  ======  ============  ====================================================================
-0x00     ``ID``            RO      0x4350_0801   [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 1
+0x00     ``ID``            RO      0x4350_0601   [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 1
 0x04     ``CTRL``          RW      0x0000_0000   [0] RUN: accept symbols, [1] LOOP_EN: close the frequency loop
 0x08     ``SC_ENABLE``     RW      0x0000_00FF   [7:0] subcarrier k accepts symbols when bit k is 1
 0x0C     ``FREQ_INIT``     RW      0x0000_0000   [15:0] initial frequency word, signed, turns per symbol times 2**16

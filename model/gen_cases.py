@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -10,11 +11,15 @@ import channel
 import subsystem
 from subsystem import MarfaCpr, SUBCARRIERS, CTRL, SC_ENABLE, FREQ_INIT, LOOP_GAIN, GAIN_LO, GAIN_HI
 
-PHASES = 8
+ROOT = Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+
+# The cases follow the test-phase count that the RTL is built with.
+PACKAGE = (ROOT / "rtl" / "cpr_pkg.sv").read_text()
+PHASES = int(re.search(r"TEST_PHASES\s*=\s*(\d+)", PACKAGE).group(1))
 LATENCY = 21
 DRAIN = 40
 STATUS_WAIT = 200
-CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NOISE = 2.0
 NOMINAL = 64
 

@@ -2,7 +2,7 @@
 package cpr_pkg;
 
   // TEST PHASES
-  localparam int TEST_PHASES = 8;                      // 6 to 12 allowed
+  localparam int TEST_PHASES = 6;                      // 6 to 12 allowed; 6 comes nearest 26,000 placed cells
   localparam int HALF_PHASES = TEST_PHASES / 2;
   localparam int ESTIMATE_STEPS = 4 * TEST_PHASES;     // estimate grid over a full turn
   localparam int INDEX_BITS = 4;
