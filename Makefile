@@ -22,7 +22,8 @@ PART_DONT_USE := $(call setting,$(PART_SETTINGS),dont_use_cells,$(PART_DIR))
 PART_LIB_FILES := $(filter-out $(PART_DIR)/%,$(PART_LIBS))
 SYNC_MODULES := cpr_sync cpr_reset_sync
 
-.PHONY: all synth synth-top place place-top views ci ci-flow equivalence check-floorplan check-floorplan-bad picture clean-partition clean-top FORCE
+.PHONY: all synth synth-top place partition place-top views gds picture-routed ci ci-flow equivalence check-floorplan \
+        check-floorplan-bad picture clean-partition clean-top FORCE
 all: place
 
 # CONTENT STAMPS
@@ -74,6 +75,7 @@ $(1)/$(3).stamp: $(1)/$(4).stamp $(2)/$(3).tcl $(5) FORCE
 endef
 
 PART_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
+PART_ROUTE_STAGES := cts cts_repair hold route_global route_detail eco final
 PART_FLOW_INPUTS := $(PART_SETTINGS) $(PART_SDC) $(PART_LIB_FILES) tools/tools.mk
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,floorplan,synth,$(PART_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,pdn,floorplan,$(PART_FLOW_INPUTS)))
@@ -83,8 +85,35 @@ $(eval $(call layout_stage,$(PART_DIR),flow/partition,scan_stitch,place_global,$
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,place_detail,scan_stitch,$(PART_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,repair,place_detail,$(PART_FLOW_INPUTS)))
 
-# Abstract and timing views of the placed partition, for the top
-$(PART_DIR)/views.stamp: $(PART_DIR)/repair.stamp flow/partition/views.tcl $(PART_FLOW_INPUTS) FORCE
+# CLOCK TREE AND ROUTING
+# The eco stage repairs what the routed database still misses on extracted wires, and
+# final fills the rows and writes the database, DEF, netlist and constraints.
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,cts,repair,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,cts_repair,cts,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,hold,cts_repair,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,route_global,hold,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,route_detail,route_global,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,eco,route_detail,$(PART_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(PART_DIR),flow/partition,final,eco,$(PART_FLOW_INPUTS)))
+
+# GDS
+# KLayout merges the kit's cell layouts into the routed DEF. The SRAM model has no
+# layout and stays an empty cell.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PART_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PART_DIR)/gds.stamp: $(PART_DIR)/final.stamp flow/partition/gds.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/final.gds,\
+	  python3 flow/partition/gds.py $(PART_DIR)/final.def $(PART_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    'fakeregfile_*' $(PART_LEFS) -- $(PART_CELL_GDS) > $(PART_DIR)/gds.log 2>&1)
+
+gds: $(PART_DIR)/gds.stamp
+
+# HAND-OFF VIEWS
+# Abstract, timing models by corner, netlist, parasitics and constraints of the routed
+# partition, for the top. Each corner is written in a session of its own.
+$(PART_DIR)/views.stamp: $(PART_DIR)/final.stamp flow/partition/views.tcl $(PART_FLOW_INPUTS) FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/views/$(PARTITION).lef,\
 	  for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner BUILD_DIR=$(PART_DIR) \
@@ -96,6 +125,11 @@ views: $(PART_DIR)/views.stamp
 
 place: $(PART_DIR)/repair.stamp check-floorplan picture
 	@for stage in $(PART_STAGES); do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(PART_DIR)/$$stage.timing.txt)"; \
+	done | tee $(PART_DIR)/timing_by_stage.txt
+
+partition: place $(PART_DIR)/final.stamp gds views picture-routed
+	@for stage in $(PART_STAGES) $(PART_ROUTE_STAGES); do \
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(PART_DIR)/$$stage.timing.txt)"; \
 	done | tee $(PART_DIR)/timing_by_stage.txt
 
@@ -135,10 +169,14 @@ check-floorplan-bad: $(PART_DIR)/place_detail.stamp
 	fi
 
 # PICTURE
-# OpenROAD draws the placed DEF without a window.
+# OpenROAD draws the placed and the routed DEF without a window.
 picture: $(PART_DIR)/repair.stamp
 	BUILD_DIR=$(PART_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/partition/picture.tcl \
 	  > $(PART_DIR)/picture.log 2>&1
+
+picture-routed: $(PART_DIR)/final.stamp
+	BUILD_DIR=$(PART_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/partition/picture_routed.tcl \
+	  > $(PART_DIR)/picture_routed.log 2>&1
 
 # TOP SYNTHESIS
 # The partition is a black box here; the top places it as a hardened block.
@@ -163,20 +201,41 @@ $(TOP_DIR)/synth.stamp: $(PART_DIR)/views.stamp $(TOP_RTL) $(TOP_SDC) $(SYNTH_SC
 synth-top: $(TOP_DIR)/synth.stamp
 
 # TOP LAYOUT
-TOP_STAGES := floorplan pdn scan_swap place_global scan_stitch
+TOP_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
 TOP_FLOW_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,pdn,floorplan,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_swap,pdn,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,place_global,scan_swap,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_stitch,place_global,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,place_detail,scan_stitch,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,repair,place_detail,$(TOP_FLOW_INPUTS)))
 
-place-top: $(TOP_DIR)/scan_stitch.stamp
-	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
-	  > $(TOP_DIR)/picture.log 2>&1
+.PHONY: check-floorplan-top picture-top early
+place-top: $(TOP_DIR)/repair.stamp check-floorplan-top picture-top
 	@for stage in $(TOP_STAGES); do \
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
 	done | tee $(TOP_DIR)/timing_by_stage.txt
+
+check-floorplan-top: $(TOP_DIR)/repair.stamp
+	BUILD_DIR=$(TOP_DIR) $(call PNR,scripts/check_floorplan_top.tcl,$(TOP_DIR)/check_floorplan.log) \
+	  | grep -E '^(PASS|FAIL|all)'
+
+picture-top: $(TOP_DIR)/repair.stamp
+	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP_DIR)/picture.log 2>&1
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps of both levels on their placed layouts. Both run, and
+# the target fails if either does.
+early: $(TOP_DIR)/repair.stamp $(PART_DIR)/place_detail.stamp
+	@mkdir -p build/signoff; status=0; \
+	for run in "$(TOP) $(TOP_DIR)/repair.def" "$(PARTITION) $(PART_DIR)/place_detail.def"; do \
+	  set -- $$run; \
+	  signoff run signoff/$$1.toml --early $$2 --out build/signoff/$$1.early > build/signoff/$$1.early.log 2>&1 || status=1; \
+	  echo "$$1: $$(tail -1 build/signoff/$$1.early.log)"; \
+	done; \
+	exit $$status
 
 clean-partition:
 	rm -rf $(PART_DIR)

@@ -4,6 +4,7 @@ open_stage $build_dir/pdn.odb
 # SWAP
 # Each DFFHQNx<n> outside the synchronizers becomes SDFHx<n> of the same flavour, whose
 # D, CLK and QN match; SE goes to scan_en and SI stays open until the chains are stitched.
+# The twin takes the flop's place in its placement region.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -41,6 +42,10 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   odb::dbInst_destroy $inst
   incr swapped
 }

@@ -31,6 +31,7 @@ set band_height 12.0
 set edge_margin 3.0
 set core_margin 1.08
 set partition_halo 0.54        ;# rows stop this far from each partition
+set partition_y_grid 0.048     ;# M4 pitch, so that the partition pins meet the tracks
 set pin_layer_ns M5            ;# north and south edges
 set pin_layer_we M4            ;# west edge
 set pin_pitch_ns 0.144         ;# three M5 tracks
@@ -38,6 +39,9 @@ set pin_pitch_we 0.096         ;# two M4 tracks
 # West column north to south, then east column north to south
 set west_column {u_sc0 u_sc1 u_sc2 u_sc3}
 set east_column {u_sc4 u_sc5 u_sc6 u_sc7}
+set bank_rows 20               ;# outer rows of each band that hold the bank registers
+set bus_repeater_cell BUFx4_ASAP7_75t_R
+set bus_repeater_rows 8        ;# rows of each band and channel that hold repeaters
 
 # POWER GRID
 set tap_cell TAPCELL_ASAP7_75t_R
