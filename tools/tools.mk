@@ -13,7 +13,7 @@ SYNTH_SDC_FAULTS := SDC-002
 
 # LAYOUT
 # $(1) stage script, $(2) log file
-PNR = laypnr -threads $(THREADS) -exit -no_splash -log $(2) $(1)
+PNR = TOOL_HOOKS=tools/hooks laypnr -threads $(THREADS) -exit -no_splash -log $(2) $(1)
 # Warnings of the timer that name a constraint that matched nothing
 PNR_SDC_FAULTS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
