@@ -141,7 +141,6 @@ ci-flow: $(PART_DIR)/place_detail.stamp
 	BUILD_DIR=$(PART_DIR) CHECK_STAGE=place_detail \
 	  $(call PNR,scripts/check_floorplan.tcl,$(PART_DIR)/check_floorplan_ci.log) | grep -E '^(PASS|FAIL|all)'
 
-ci: ci-flow equivalence check-floorplan-bad
 
 # EQUIVALENCE
 # The netlist of the last stage of the CI flow against the RTL, scan held off.
@@ -185,10 +184,12 @@ TOP_DIR := build/$(TOP)
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
 TOP_RTL := $(call design_files,design.json)
-TOP_LIBS := $(call setting,$(TOP_SETTINGS),slow_libs,$(TOP_DIR))
+# Synthesis sees the partition as a black box without timing, so the top's netlist needs
+# nothing of the partition's layout and CI can synthesize it alone.
+TOP_LIBS := $(filter-out $(PART_DIR)/%,$(call setting,$(TOP_SETTINGS),slow_libs,$(TOP_DIR)))
 TOP_DONT_USE := $(call setting,$(TOP_SETTINGS),dont_use_cells,$(TOP_DIR))
 
-$(TOP_DIR)/synth.stamp: $(PART_DIR)/views.stamp $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/synth.v,\
 	  rm -rf $(TOP_DIR)/stages && \
 	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_DIR) SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_LIBS)" \
@@ -203,7 +204,7 @@ synth-top: $(TOP_DIR)/synth.stamp
 # TOP LAYOUT
 TOP_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
 TOP_FLOW_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk
-$(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS) $(PART_DIR)/views.stamp))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,pdn,floorplan,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_swap,pdn,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,place_global,scan_swap,$(TOP_FLOW_INPUTS)))
@@ -242,3 +243,35 @@ clean-partition:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# CONTINUOUS INTEGRATION
+# CI places the partition only. The top's early run reads its synthesized netlist, with
+# the partition's views pointed at a folder that does not exist, so that no routed
+# partition is needed.
+.PHONY: early-ci signoff-function model-test
+early-ci: $(TOP_DIR)/synth.stamp $(PART_DIR)/place_detail.stamp
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/$(PARTITION).toml --early $(PART_DIR)/place_detail.def \
+	  --out build/signoff/ci_$(PARTITION).early > build/signoff/ci_$(PARTITION).early.log 2>&1 || status=1; \
+	echo "$(PARTITION): $$(tail -1 build/signoff/ci_$(PARTITION).early.log)"; \
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v -D views=build/no_views \
+	  --out build/signoff/ci_$(TOP).early > build/signoff/ci_$(TOP).early.log 2>&1 || status=1; \
+	echo "$(TOP): $$(tail -1 build/signoff/ci_$(TOP).early.log)"; \
+	exit $$status
+
+# Each sign-off run gets a folder of its own, since a run empties its folder first.
+SIGNOFF_CI := lock,design,bench,mutants
+signoff-function:
+	@mkdir -p build/signoff; status=0; \
+	for run in "$(PARTITION)" "$(TOP) -D views=build/no_views"; do \
+	  set -- $$run; level=$$1; shift; \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_CI) -j $(THREADS) "$$@" \
+	    --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$level.log; \
+	done; \
+	exit $$status
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test

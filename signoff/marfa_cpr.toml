@@ -2,6 +2,9 @@ include = "signoff/marfa_cpr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+views = "build/cpr_subcarrier/views"
+
 # The flow ends at the repaired placement for now, and no stage writes the GDS yet.
 [files]
 synth = "build/marfa_cpr/synth.v"
@@ -16,9 +19,9 @@ model = ["sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "cpr_subcarrier"
-lef = "build/cpr_subcarrier/views/cpr_subcarrier.lef"
+lef = "$views/cpr_subcarrier.lef"
 gds = "build/cpr_subcarrier/final.gds"
-lib = { slow = "build/cpr_subcarrier/views/cpr_subcarrier_slow.lib", fast = "build/cpr_subcarrier/views/cpr_subcarrier_fast.lib", typical = "build/cpr_subcarrier/views/cpr_subcarrier_typical.lib" }
+lib = { slow = "$views/cpr_subcarrier_slow.lib", fast = "$views/cpr_subcarrier_fast.lib", typical = "$views/cpr_subcarrier_typical.lib" }
 report = "build/signoff/cpr_subcarrier/report.json"
 
 [[mode]]

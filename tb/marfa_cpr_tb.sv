@@ -180,7 +180,7 @@ module marfa_cpr_tb;
   end
 
   // RANDOM NUMBERS
-  // An own generator keeps a run the same whatever seed the simulator is given.
+  // A local generator keeps a run independent of the simulator's seed.
   logic [31:0] random_state = 32'h1234_5678;
 
   function automatic logic [31:0] next_random();
@@ -751,7 +751,7 @@ module marfa_cpr_tb;
       if (!shadow_of(REG_SC_ENABLE)[k] || !shadow_of(REG_CTRL)[0]) abort("the probe needs RUN and every subcarrier enabled");
     end
 
-    // Traffic up to the reset, with valid bits checked against the inputs.
+    // Traffic up to the reset
     idle_check = 1'b0;
     core_edge();
     drive_line(0);
@@ -765,7 +765,7 @@ module marfa_cpr_tb;
       drive_line(line + 1);
     end
 
-    // Edge e counts from the assertion; edges 1 to 8 sample the reset low.
+    // Edge e counts from the assertion, and edges 1 to 8 sample the reset low.
     fork
       begin
         #0.05 core_rst_n = 1'b0;

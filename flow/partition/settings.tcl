@@ -57,17 +57,50 @@ set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
+set routing_adjustment 0.25   ;# capacity held back on every routing layer
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# CLOCK TREE
+set root_gate_name u_activity.u_root_gate.u_icg
+set root_gate_offset 2.0      ;# core edge to the root gate, in front of the clock pin
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set input_gate_name u_input_gate.u_icg
+set input_gate_delay_cell BUFx12f_ASAP7_75t_L
+set input_gate_lag 20         ;# P0 registers behind the mean arrival, for the gate's enable check
+# Behind the tree the scan flops may be sized and change flavour like any other cell.
+set tree_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells SDF*] SDFL*]
 
 # TIMING
 set rc_file $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+set setup_margin 10           ;# room for the hold buffers and the routes to come
+set hold_margin 5             ;# kept inside the block for flat timing at the top
+set eco_setup_margin 2        ;# for the rerouted wires
 
-# Opens the database of an earlier stage with the views and constraints that timing needs.
-proc open_stage {odb {corner slow}} {
-  foreach lib [set ::${corner}_libs] {
-    read_liberty $lib
+# Opens the database of an earlier stage with the views and constraints that timing needs,
+# at one corner or several. Behind the tree (::clock_tree_built) clocks are propagated and
+# clock wires are estimated on their own layer.
+proc open_stage {odb {corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   read_db $odb
   read_sdc $::sdc_file
   source $::rc_file
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
 }
