@@ -48,3 +48,7 @@ EQUIV = cd $(1) && eqcheck --config job.yaml
 
 # SIMULATION
 SIM = poppy
+# Own tests in the simulator: $(1) sources with the bench last, $(2) bench top, $(3) plusargs.
+# The simulator runs four-state and exits 1 on an error or a failed assertion.
+SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_64x64.v
+SIM_RUN = $(SIM) sim $(SIM_MODELS) $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) +period_ns=0.941 $(3)
