@@ -248,7 +248,7 @@ clean-top:
 # CI places the partition only. The top's early run reads its synthesized netlist, with
 # the partition's views pointed at a folder that does not exist, so that no routed
 # partition is needed.
-.PHONY: early-ci signoff-function model-test
+.PHONY: early-ci signoff-function model-test own-tests ci
 early-ci: $(TOP_DIR)/synth.stamp $(PART_DIR)/place_detail.stamp
 	@mkdir -p build/signoff; status=0; \
 	signoff run signoff/$(PARTITION).toml --early $(PART_DIR)/place_detail.def \
@@ -274,4 +274,21 @@ signoff-function:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
-ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test
+ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests
+
+# OWN TESTS
+# Loop and data-path latency, and no unknown control output after reset, each also run on
+# a bad input that must fail: a loop bound below the measured latency, and an unknown
+# valid driven for one cycle.
+OWN_DIR := build/own
+own-tests:
+	@mkdir -p $(OWN_DIR)
+	$(call SIM_RUN,$(TOP_RTL) tests/loop_latency_tb.sv,loop_latency_tb,) > $(OWN_DIR)/loop_latency.log 2>&1
+	@grep -E '^FIGURE' $(OWN_DIR)/loop_latency.log
+	$(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,) > $(OWN_DIR)/four_state.log 2>&1
+	@tail -n 1 $(OWN_DIR)/four_state.log
+	@if $(call SIM_RUN,$(TOP_RTL) tests/loop_latency_tb.sv,loop_latency_tb,+loop_bound=15) \
+	    > $(OWN_DIR)/loop_latency_bad.log 2>&1; then echo "loop latency test passed a bound of 15"; exit 1; fi
+	@if $(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,+inject_x) \
+	    > $(OWN_DIR)/four_state_bad.log 2>&1; then echo "four-state test passed an unknown valid"; exit 1; fi
+	@echo "own tests failed their bad inputs, as they must"
