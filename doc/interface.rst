@@ -51,26 +51,26 @@ Registers
 
 All registers are 32 bits. Unused bits read 0 and ignore writes.
 
-=======  ================  ======  ============  ====================================================================
-offset   name              access  reset         fields
-=======  ================  ======  ============  ====================================================================
-0x00     ``ID``            RO      0x4350_0601   [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 1
-0x04     ``CTRL``          RW      0x0000_0000   [0] RUN: accept symbols, [1] LOOP_EN: close the frequency loop
-0x08     ``SC_ENABLE``     RW      0x0000_00FF   [7:0] subcarrier k accepts symbols when bit k is 1
-0x0C     ``FREQ_INIT``     RW      0x0000_0000   [15:0] initial frequency word, signed, turns per symbol times 2**16
-0x10     ``LOOP_GAIN``     RW      0x0000_0008   [7:0] KI, [15:8] KP, in 2**-8 word LSB per phasor-sum LSB
-0x14     ``GAIN_LO``       RW      0x4040_4040   byte k: gain of subcarrier k (k = 0 to 3), 64 is 1.0
-0x18     ``GAIN_HI``       RW      0x4040_4040   byte k-4: gain of subcarrier k (k = 4 to 7)
-0x20     ``STATUS``        RO      0x0000_0000   [0] READY, [1] CFG_BUSY, [2] CORE_LOADED
-0x24     ``FREQ_WORD``     RO      0x0000_0000   [15:0] broadcast frequency word
-0x28     ``PHASOR_SUM``    RO      0x0000_0000   [10:0] sum_re, [26:16] sum_im, of the last sum with a valid report
-0x2C     ``EST_LO``        RO      0x0000_0000   byte k: estimate of subcarrier k, [5:4] quadrant, [3:0] index
-0x30     ``EST_HI``        RO      0x0000_0000   byte k-4: estimate of subcarrier k (k = 4 to 7)
-0x34     ``ACTIVE_CTRL``   RO      0x0000_0000   core copy: [1:0] CTRL, [15:8] SC_ENABLE, [31:16] FREQ_INIT
-0x38     ``ACTIVE_LOOP``   RO      0x0000_0000   core copy of LOOP_GAIN [15:0]
-0x3C     ``ACTIVE_GAIN_LO`` RO     0x0000_0000   core copy of GAIN_LO
-0x40     ``ACTIVE_GAIN_HI`` RO     0x0000_0000   core copy of GAIN_HI
-=======  ================  ======  ============  ====================================================================
+======  ==================  ======  ===========  ===================================================================
+offset  name                access  reset        fields
+======  ==================  ======  ===========  ===================================================================
+0x00    ``ID``              RO      0x4350_0601  [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 1
+0x04    ``CTRL``            RW      0x0000_0000  [0] RUN: accept symbols, [1] LOOP_EN: close the frequency loop
+0x08    ``SC_ENABLE``       RW      0x0000_00FF  [7:0] subcarrier k accepts symbols when bit k is 1
+0x0C    ``FREQ_INIT``       RW      0x0000_0000  [15:0] initial frequency word, signed, turns per symbol times 2**16
+0x10    ``LOOP_GAIN``       RW      0x0000_0008  [7:0] KI, [15:8] KP, in 2**-8 word LSB per phasor-sum LSB
+0x14    ``GAIN_LO``         RW      0x4040_4040  byte k: gain of subcarrier k (k = 0 to 3), 64 is 1.0
+0x18    ``GAIN_HI``         RW      0x4040_4040  byte k-4: gain of subcarrier k (k = 4 to 7)
+0x20    ``STATUS``          RO      0x0000_0000  [0] READY, [1] CFG_BUSY, [2] CORE_LOADED
+0x24    ``FREQ_WORD``       RO      0x0000_0000  [15:0] broadcast frequency word
+0x28    ``PHASOR_SUM``      RO      0x0000_0000  [10:0] sum_re, [26:16] sum_im, of the last sum with a valid report
+0x2C    ``EST_LO``          RO      0x0000_0000  byte k: estimate of subcarrier k, [5:4] quadrant, [3:0] index
+0x30    ``EST_HI``          RO      0x0000_0000  byte k-4: estimate of subcarrier k (k = 4 to 7)
+0x34    ``ACTIVE_CTRL``     RO      0x0000_0000  core copy: [1:0] CTRL, [15:8] SC_ENABLE, [31:16] FREQ_INIT
+0x38    ``ACTIVE_LOOP``     RO      0x0000_0000  core copy of LOOP_GAIN [15:0]
+0x3C    ``ACTIVE_GAIN_LO``  RO      0x0000_0000  core copy of GAIN_LO
+0x40    ``ACTIVE_GAIN_HI``  RO      0x0000_0000  core copy of GAIN_HI
+======  ==================  ======  ===========  ===================================================================
 
 ``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. Every other status field comes from the latest status snapshot, whose reset value is 0. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
 
