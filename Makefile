@@ -226,6 +226,37 @@ picture-top: $(TOP_DIR)/repair.stamp
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/picture.log 2>&1
 
+# TOP CLOCK TREE AND ROUTING
+# The stages follow those of the partition. The top's GDS takes the partition's GDS for
+# each of the eight instances.
+TOP_ROUTE_STAGES := cts cts_repair hold route_global route_detail eco final
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,cts,repair,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,cts_repair,cts,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,hold,cts_repair,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,route_global,hold,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,route_detail,route_global,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,eco,route_detail,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,final,eco,$(TOP_FLOW_INPUTS)))
+
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_DIR)/views/$(PARTITION).lef
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(PART_DIR)/gds.stamp flow/partition/gds.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/final.gds,\
+	  python3 flow/partition/gds.py $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    'fakeregfile_*' $(TOP_LEFS) -- $(PART_CELL_GDS) $(PART_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1)
+
+.PHONY: top gds-top picture-top-routed
+gds-top: $(TOP_DIR)/gds.stamp
+
+picture-top-routed: $(TOP_DIR)/final.stamp
+	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture_routed.tcl \
+	  > $(TOP_DIR)/picture_routed.log 2>&1
+
+top: place-top $(TOP_DIR)/final.stamp gds-top picture-top-routed
+	@for stage in $(TOP_STAGES) $(TOP_ROUTE_STAGES); do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
+	done | tee $(TOP_DIR)/timing_by_stage.txt
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of both levels on their placed layouts. Both run, and
 # the target fails if either does.
@@ -260,7 +291,7 @@ early-ci: $(TOP_DIR)/synth.stamp $(PART_DIR)/place_detail.stamp
 	exit $$status
 
 # Each sign-off run gets a folder of its own, since a run empties its folder first.
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 signoff-function:
 	@mkdir -p build/signoff; status=0; \
 	for run in "$(PARTITION)" "$(TOP) -D views=build/no_views"; do \
@@ -292,3 +323,128 @@ own-tests:
 	@if $(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,+inject_x) \
 	    > $(OWN_DIR)/four_state_bad.log 2>&1; then echo "four-state test passed an unknown valid"; exit 1; fi
 	@echo "own tests failed their bad inputs, as they must"
+
+# OWN SIGN-OFF CHECKS
+# Targets that the sign-off command does not measure, on the final netlists: scan shift
+# through every chain, the idle power ratio and the SLVT share. Each prints one PASS or
+# FAIL line with its figure. The -bad targets feed each check a broken input and fail if
+# it passes. Add top to CHECK_LEVELS once the top has a final netlist.
+.PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad
+CHECK_DIR := build/checks
+CHECK_LEVELS ?= partition
+level_netlists = $(if $(filter top,$(1)),$(TOP_DIR)/final.v $(PART_DIR)/final.v,$(PART_DIR)/final.v)
+level_top = $(if $(filter top,$(1)),$(TOP),$(PARTITION))
+level_design = $(if $(filter top,$(1)),design.json,designs/$(PARTITION).json)
+
+# A missing flow product stops a check with a FAIL line instead of rebuilding the layout.
+CHECK_INPUTS := $(PART_DIR)/final.v $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef $(TOP_DIR)/final.v
+$(CHECK_INPUTS):
+	@echo "FAIL $@ is missing: build the layout first"; exit 1
+
+# CELL MODELS
+# Zero-delay modules from the typical Liberty of all three flavours
+CELL_MODEL_LIBS := $(filter-out %/fakeregfile_64x64.lib,$(call setting,$(PART_SETTINGS),typical_libs,$(PART_DIR)))
+$(CHECK_DIR)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(dir $@)
+	@MODEL_LIBS="$(CELL_MODEL_LIBS)" MODEL_EMPTY=TAPCELL_ASAP7_75t_R MODEL_OUT=$@ yosys -q -c scripts/cell_models.tcl
+
+# SCAN SHIFT
+# The chains are traced in the netlist, and a generated bench shifts random bits through
+# all of them at once at the 100 MHz shift clock. $(1) run name, $(2) netlists with the
+# level first, $(3) top module, $(4) design description.
+SCAN_PERIOD_NS := 10.0
+SCAN_CHAIN_LIMIT := $(call setting,$(PART_SETTINGS),scan_chain_limit,$(PART_DIR))
+scan_check = dir=$(CHECK_DIR)/scan_$(1); rm -rf $$dir; mkdir -p $$dir; \
+  python3 scripts/scan_chains.py $(2) --top $(3) --design $(4) --level $(1) --period-ns $(SCAN_PERIOD_NS) \
+    --limit $(SCAN_CHAIN_LIMIT) --json $$dir/chains.json --bench $$dir/scan_shift_tb.sv > $$dir/chains.log; \
+  traced=$$?; grep '^FAIL' $$dir/chains.log; \
+  if [ -e $$dir/scan_shift_tb.sv ]; then \
+    $(call SCAN_SIM,$(CHECK_DIR)/cells.v,$(SIM_MODELS) $(2) $$dir/scan_shift_tb.sv) > $$dir/sim.log 2>&1; \
+    simulated=$$?; \
+    grep -E '^(PASS|FAIL)' $$dir/sim.log || echo "FAIL scan shift $(1): no result in $$dir/sim.log"; \
+    [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^PASS' $$dir/sim.log; \
+  else false; fi
+
+scan-check: $(CHECK_DIR)/cells.v $(foreach level,$(CHECK_LEVELS),$(call level_netlists,$(level)))
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),( $(call scan_check,$(level),$(call level_netlists,$(level)),$(call level_top,$(level)),$(call level_design,$(level))) ) || status=1;) \
+	exit $$status
+
+# The partition netlist with the scan input of flop 101 of chain 3 left open
+scan-check-bad: $(CHECK_DIR)/cells.v $(PART_DIR)/final.v
+	@mkdir -p $(CHECK_DIR)/scan_cut
+	@python3 scripts/cut_scan_link.py $(PART_DIR)/final.v $(CHECK_DIR)/scan_cut/$(PARTITION).v --top $(PARTITION) \
+	  --chain 3 --position 100
+	@if ( $(call scan_check,partition-cut,$(CHECK_DIR)/scan_cut/$(PARTITION).v,$(PARTITION),$(call level_design,partition)) ); then \
+	  echo "scan check passed a cut chain"; exit 1; \
+	else \
+	  echo "scan check failed the cut chain, as it must"; \
+	fi
+
+# IDLE POWER
+# The top-level bench runs with u_sc0 replaced by the final netlist, and dumps its
+# activity. Each run is cut to its own window: the idle run from its first to its last
+# idle line, the workload from its first input to its last output.
+POWER_DIR := $(CHECK_DIR)/power
+POWER_SOURCES := $(filter-out rtl/marfa_cpr.sv,$(TOP_RTL)) $(POWER_DIR)/marfa_cpr.sv $(POWER_DIR)/$(PARTITION)_gates.v \
+  $(CHECK_DIR)/cells.v $(SIM_MODELS) tb/marfa_cpr_tb.sv tests/power_trace.sv
+IDLE_LIMIT_PCT := 15
+window_idle := idle_start_ns idle_end_ns
+window_workload := load_start_ns load_end_ns
+
+$(POWER_DIR)/marfa_cpr.sv: rtl/marfa_cpr.sv
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)$(PARTITION) u_sc0 (/\1$(PARTITION)_gates u_sc0 (/' $< > $@.part
+	grep -q '$(PARTITION)_gates u_sc0' $@.part && mv $@.part $@
+
+$(POWER_DIR)/$(PARTITION)_gates.v: $(PART_DIR)/final.v
+	@mkdir -p $(dir $@)
+	sed 's/^module $(PARTITION) (/module $(PARTITION)_gates (/' $< > $@
+
+$(POWER_DIR)/obj/power_trace: $(POWER_SOURCES)
+	rm -rf $(POWER_DIR)/obj
+	$(call TRACE_BUILD,$(POWER_DIR)/obj,$(POWER_SOURCES)) > $(POWER_DIR)/build.log 2>&1
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/power_trace scripts/vcd_window.py
+	$(call TRACE_RUN,$(POWER_DIR)/obj,+test=$* +vcd=$(POWER_DIR)/$*_full.vcd) > $(POWER_DIR)/$*.log 2>&1
+	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { echo "FAIL idle ratio: the $* run did not pass"; exit 1; }
+	python3 scripts/vcd_window.py $(POWER_DIR)/$*_full.vcd $@.part --scope power_trace.bench.dut.u_sc0 \
+	  --log $(POWER_DIR)/$*.log --start $(word 1,$(window_$*)) --end $(word 2,$(window_$*))
+	mv $@.part $@
+	rm -f $(POWER_DIR)/$*_full.vcd
+
+# $(1) idle activity, $(2) log
+idle_power = BUILD_DIR=$(PART_DIR) POWER_SCOPE=u_sc0 IDLE_ACTIVITY=$(1) LOAD_ACTIVITY=$(POWER_DIR)/workload.vcd \
+  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) $(call PNR,scripts/idle_power.tcl,$(2)) > /dev/null; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(2) || echo "FAIL idle ratio: no result in $(2)"; \
+  [ $$status -eq 0 ] && grep -q '^PASS' $(2)
+
+idle-ratio: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef
+	@$(call idle_power,$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle_ratio.log)
+
+# The workload's own activity stands in for a run whose root gate never closes.
+idle-ratio-bad: $(POWER_DIR)/workload.vcd $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef
+	@if ( $(call idle_power,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/idle_ratio_bad.log) ); then \
+	  echo "idle ratio passed the workload as idle"; exit 1; \
+	else \
+	  echo "idle ratio failed the workload as idle, as it must"; \
+	fi
+
+# SLVT SHARE
+SLVT_LIMIT_PCT := 35
+slvt-check: $(foreach level,$(CHECK_LEVELS),$(word 1,$(call level_netlists,$(level))))
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),python3 scripts/slvt_share.py $(word 1,$(call level_netlists,$(level))) \
+	  --top $(call level_top,$(level)) --level $(level) --limit-pct $(SLVT_LIMIT_PCT) || status=1;) \
+	exit $$status
+
+# The partition netlist with every RVT cell swapped for its SLVT twin
+slvt-check-bad: $(PART_DIR)/final.v
+	@mkdir -p $(CHECK_DIR)
+	@sed -E 's/_ASAP7_75t_R([ (])/_ASAP7_75t_SL\1/' $< > $(CHECK_DIR)/slvt_bad.v
+	@if python3 scripts/slvt_share.py $(CHECK_DIR)/slvt_bad.v --top $(PARTITION) --level partition-swapped \
+	    --limit-pct $(SLVT_LIMIT_PCT); then \
+	  echo "SLVT check passed a netlist over its limit"; exit 1; \
+	else \
+	  echo "SLVT check failed the swapped netlist, as it must"; \
+	fi

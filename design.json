@@ -65,6 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=scoring",
       "+test=gaps",
       "+test=amplitude",
       "+test=freq_min_gain",

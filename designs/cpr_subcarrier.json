@@ -54,6 +54,7 @@
     "instance": "dut.u_sc0",
     "plusargs": [
       "+test=workload",
+      "+test=scoring",
       "+test=gaps",
       "+test=amplitude",
       "+test=freq_min_gain",

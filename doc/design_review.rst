@@ -64,6 +64,7 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - The window runs from symbol 2 of cycle t-4 to symbol 0 of cycle t+4 (centre 4t+1). The stage table was corrected, which makes the data path 21 cycles.
      - * every bench run, compared bit for bit with the model
        * ``+test=workload`` (``FIGURE latency_cycles``)
+       * ``+test=scoring`` (directed phase steps of 15 to 45 degrees, each seen at the cycle the window centre crosses it)
      - written
    * - R8
      - Window stages gated by stage valid take the wrong cycle's valid. After a burst, an idle and a new burst, the first estimates mix the scores of both bursts, can be 45 degrees off, and give the estimator a false frequency error.

@@ -8,7 +8,9 @@ from pathlib import Path
 import numpy as np
 
 import channel
+import partition
 import subsystem
+import tables
 from subsystem import MarfaCpr, SUBCARRIERS, CTRL, SC_ENABLE, FREQ_INIT, LOOP_GAIN, GAIN_LO, GAIN_HI
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -363,6 +365,207 @@ def case_idle():
     return [(result, "core_reset", [])], meta
 
 
+class Coordinates:
+    """Stimulus given as raw bus coordinates, with no transmitted symbols to check against."""
+
+    def __init__(self, valid, data):
+        self.valid = np.asarray(valid, dtype=bool)
+        self.data = np.asarray(data, dtype=np.int64)
+        self.tx = np.zeros_like(self.data)
+
+
+def lattice_amplitude(gain):
+    """Input amplitude that the gain stage turns into exactly one lattice unit, or None."""
+    amplitude = tables.rnd(NOMINAL * NOMINAL / gain)
+    exact = all((sign * amplitude * gain + 32) >> 6 == sign * NOMINAL for sign in (1, -1))
+    return amplitude if exact and amplitude <= 127 else None
+
+
+def test_points(coords, gain, phase):
+    """P4 coordinates at every test phase of scored symbols, given the frequency phase that they see."""
+    scaled = (np.asarray(coords, dtype=np.int64) * gain + 32) >> 6
+    index = tables.trig_index(phase)
+    rotated = partition.rotate_symbols(scaled, np.array(tables.cos_table()[index]), np.array(tables.sin_table()[index]))
+    test = partition.rotate_symbols(rotated[..., None, :], tables.test_cos(PHASES), tables.test_sin(PHASES))
+    return test & 0x7F
+
+
+def symbol_scores(coords, gain, phase):
+    return partition.d4_score(test_points(coords, gain, phase))
+
+
+def close_largest(coords, gain, phase):
+    """Test phases at which the parity is odd and the two largest rounding errors differ by one."""
+    u = (test_points(coords, gain, phase) + 32) & 127
+    odd = (((u >> 6) & 1).sum(axis=-1) & 1).astype(bool)
+    magnitude = np.sort(np.abs((u & 63) - 32), axis=-1)
+    return (odd & (magnitude[..., 3] - magnitude[..., 2] == 1)).sum(axis=-1)
+
+
+def scoring_coordinates():
+    block = 125
+    kinds = ["uniform", "close", "lattice", "close"] * 3
+    cycles = block * len(kinds)
+    candidates = 64
+    gains = [128, 40, 91, 57, 196, 255, 48, 151]
+
+    # The word 0x4000 is a quarter turn per symbol, so symbols 0 and 2 always see
+    # frequency phases of 0 and a half turn, which keep lattice points exact.
+    freq_init = 0x4000
+    phase0 = 0
+    phase2 = 0x8000
+
+    rng = np.random.default_rng(1001)
+    valid = np.ones((cycles, SUBCARRIERS), dtype=bool)
+    data = rng.integers(-128, 128, size=(cycles, SUBCARRIERS, 4, 4))
+    kind = np.repeat(kinds, block)
+    amplitudes = []
+    window_gaps = []
+    for k, gain in enumerate(gains):
+        # Lattice blocks: every coordinate is 0 or one lattice unit either way after the
+        # gain stage. Half of these points have odd parity with every rounding error at 0.
+        amplitude = lattice_amplitude(gain)
+        require(amplitude is not None, f"scoring: gain {gain} of subcarrier {k} has no exact lattice amplitude")
+        amplitudes.append(amplitude)
+        lattice = kind == "lattice"
+        data[lattice, k] = rng.integers(-1, 2, size=(int(lattice.sum()), 4, 4)) * amplitude
+
+        # Close blocks: one scored symbol of every cycle is the one of a set of uniform
+        # candidates that leaves the two smallest window sums nearest each other, so that
+        # a score off by one step of the odd-parity correction moves the minimum. The
+        # other is the candidate whose largest rounding error wins by one at the most
+        # test phases. The two symbols swap roles from one close block to the next.
+        phases = {0: phase0, 2: phase2}
+        gaps = []
+        for number, first in enumerate(np.flatnonzero(kind == "close")[::block]):
+            rows = np.arange(first, first + block)
+            chosen, other = (0, 2) if number % 2 == 0 else (2, 0)
+            choices = rng.integers(-128, 128, size=(block, candidates, 4))
+            best = np.argmax(close_largest(choices, gain, phases[other]), axis=1)
+            data[rows, k, other] = choices[np.arange(block), best]
+            scores = {symbol: symbol_scores(data[:, k, symbol], gain, phases[symbol]) for symbol in phases}
+            for c in rows:
+                # Window ending with the pair of symbol 2 of cycle last-1 and symbol 0 of cycle last
+                last = c if chosen == 0 else c + 1
+                held = scores[2][last - 8:last].sum(axis=0) + scores[0][last - 7:last + 1].sum(axis=0) - scores[chosen][c]
+                choices = rng.integers(-128, 128, size=(candidates, 4))
+                candidate_scores = symbol_scores(choices, gain, phases[chosen])
+                ordered = np.sort(held[None, :] + candidate_scores, axis=1)
+                best = int(np.argmin(ordered[:, 1] - ordered[:, 0]))
+                data[c, k, chosen] = choices[best]
+                scores[chosen][c] = candidate_scores[best]
+                gaps.append(int(ordered[best, 1] - ordered[best, 0]))
+        window_gaps.append(gaps)
+
+    traffic = Coordinates(valid, data)
+    result = simulate(MarfaCpr(PHASES), config(loop=False, freq_init=freq_init, ki=32, kp=64, gains=gains), traffic)
+
+    steps = np.diff(result.trace.estimate[15:cycles + 15], axis=0)
+    moves = set((((steps + 2 * PHASES) % (4 * PHASES)) - 2 * PHASES).flatten().tolist())
+    require(moves >= set(tables.step_range(PHASES)), f"scoring: estimate steps {sorted(moves)} miss a step size")
+    gaps = np.array(window_gaps)
+    extra = [
+        ("data", f"blocks of {block} cycles in the order {' '.join(kinds[:4])}, repeated"),
+        ("uniform", "uniform 8-bit coordinates"),
+        ("lattice", "coordinates of 0 or plus or minus the lattice amplitude"),
+        ("close", f"one scored symbol chosen from {candidates} uniform candidates for the smallest gap between "
+                  "the two smallest window sums, the other for the most test phases whose largest error wins by "
+                  "one, symbols 0 and 2 swapping roles from block to block"),
+        ("close_gap", f"{np.mean(gaps == 0):.2f} of close windows tie, {np.mean(gaps < 8):.2f} are within 8"),
+        ("gain", " ".join(map(str, gains))),
+        ("lattice_amplitude", " ".join(map(str, amplitudes))),
+        ("loop", f"LOOP_EN 0 KI 32 KP 64 FREQ_INIT {freq_init}"),
+        ("checks", "bit-exact only, there are no transmitted symbols"),
+    ]
+    return result, extra
+
+
+# Each event is (cycle, {subcarrier: test-phase steps}), a step being 15 degrees at 6
+# phases. The phasors of one event add up to a sum near zero, so the loop keeps its
+# word and the other estimates stay put, while a wrong table entry leaves a sum that
+# moves the word. Three steps are half a quarter turn, which the unwrap takes as -3.
+PHASE_STEP_EVENTS = [
+    (150, {0: 1, 1: -1}),
+    (300, {0: -1, 2: 1}),
+    (450, {0: 2, 3: -2}),
+    (600, {0: -2, 4: 2}),
+    (750, {0: 3, 5: 2, 6: 1}),
+]
+
+
+def scoring_phase_steps():
+    cycles = 900
+    grid = 4 * PHASES
+    half = PHASES // 2
+    phase = [((5 * k + 2) % grid) / grid for k in range(SUBCARRIERS)]
+    offset = 100
+    ki = 32
+    kp = 64
+    steps = [[] for _ in range(SUBCARRIERS)]
+    for cycle, moves in PHASE_STEP_EVENTS:
+        for k, move in moves.items():
+            steps[k].append((cycle, move / grid))
+    amplitude = [NOMINAL] * SUBCARRIERS
+    traffic = channel.Traffic(1002, np.ones((cycles, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset), steps)
+    result = simulate(MarfaCpr(PHASES), config(freq_init=offset, ki=ki, kp=kp), traffic)
+
+    # CHECKS AGAINST THE MODEL
+    # The window of cycle c is centred on symbol 4c+1, so a step that starts at symbol 0
+    # of cycle c0 is first seen in the estimate of cycle c0. That estimate is in the P9
+    # register 15 lines after the cycle enters, and its phasor report one line later.
+    phasor_im = tables.phasor_im(PHASES)
+    estimate = result.trace.estimate
+    lines = []
+    for number, (cycle, moves) in enumerate(PHASE_STEP_EVENTS):
+        seen = cycle + 15
+        report = seen + 1
+        parts = []
+        for k, move in moves.items():
+            delta = ((move + half) % PHASES) - half
+            before = estimate[seen - 8:seen, k]
+            after = estimate[seen:seen + 8, k]
+            require(len(set(before)) == 1 and len(set(after)) == 1,
+                    f"scoring: subcarrier {k} estimate moves more than once near cycle {cycle}")
+            require((int(after[0]) - int(before[0])) % grid == delta % grid,
+                    f"scoring: subcarrier {k} steps {int(after[0]) - int(before[0])} at cycle {cycle}, expected {delta}")
+            require(result.trace.phasor_valid[report, k] and result.trace.phasor_im[report, k] == phasor_im[delta],
+                    f"scoring: subcarrier {k} reports {result.trace.phasor_im[report, k]} for the step at cycle {cycle}")
+            parts.append(f"subcarrier {k} {move * 90 / PHASES:+g} degrees, estimate {int(before[0])} to {int(after[0])} "
+                         f"(step {delta:+d}, phasor_im {phasor_im[delta]})")
+        total = sum(phasor_im[((move + half) % PHASES) - half] for move in moves.values())
+        lines.append((f"phase_step_{number}", f"cycle {cycle}, new estimate from cycle {cycle}, first output line "
+                                              f"{cycle + LATENCY}: " + "; ".join(parts) + f"; phasor_im sum {total}"))
+
+    # CHECKS AGAINST THE TRANSMITTED SYMBOLS
+    # Between steps every output holds one quadrant. Across a step of half a quarter
+    # turn the output turns by a quadrant, because the estimate moves the other way.
+    quadrants = []
+    for k in range(SUBCARRIERS):
+        moves = [(cycle, event[k]) for cycle, event in PHASE_STEP_EVENTS if k in event]
+        bounds = [0] + [cycle for cycle, _ in moves] + [cycles]
+        held = [require_locked("scoring phase steps", result, [k], np.arange(a, b))[0] for a, b in zip(bounds, bounds[1:])]
+        for (cycle, move), a, b in zip(moves, held, held[1:]):
+            delta = ((move + half) % PHASES) - half
+            require(b == (a + (move - delta) // PHASES) % 4,
+                    f"scoring: subcarrier {k} output quadrant {a} to {b} across the step at cycle {cycle}")
+        quadrants.append("-".join(map(str, held)))
+
+    changes = int(np.count_nonzero(np.diff(result.trace.word)))
+    extra = channel_meta(amplitude, phase, offset) + [
+        ("loop", f"LOOP_EN 1 KI {ki} KP {kp} FREQ_INIT {offset}"),
+        ("word_changes", changes),
+        ("output_quadrants_between_steps", " ".join(quadrants)),
+    ] + lines
+    return result, extra
+
+
+def case_scoring():
+    coordinates, coordinates_meta = scoring_coordinates()
+    phase_steps, phase_steps_meta = scoring_phase_steps()
+    meta = [("seg0", "random coordinates for the D4 scores"), ("seg1", "DP-QPSK with directed carrier phase steps")]
+    return [(coordinates, "core_reset", coordinates_meta), (phase_steps, "core_reset", phase_steps_meta)], meta
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -373,6 +576,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_fabric": case_reset_fabric,
     "idle": case_idle,
+    "scoring": case_scoring,
 }
 
 

@@ -1183,7 +1183,7 @@ module marfa_cpr_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
     case (test_name)
       "workload", "amplitude", "freq_init", "freq_max_gain": watchdog_cycles = 10000;
-      "gaps", "freq_min_gain": watchdog_cycles = 12000;
+      "gaps", "freq_min_gain", "scoring": watchdog_cycles = 12000;
       "reset_core", "reset_fabric": watchdog_cycles = 16000;
       "reset_sweep": watchdog_cycles = 60000;
       default: watchdog_cycles = 8000;
@@ -1194,7 +1194,7 @@ module marfa_cpr_tb;
       "workload": test_workload();
       "gaps", "amplitude", "freq_min_gain", "freq_max_gain", "freq_init": run_single_case(test_name);
       "reset_core": run_reset_core();
-      "reset_fabric": run_segmented_case("reset_fabric");
+      "reset_fabric", "scoring": run_segmented_case(test_name);
       "reset_sweep": test_reset_sweep();
       "registers": test_registers();
       "idle": test_idle();
