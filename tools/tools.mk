@@ -52,3 +52,17 @@ SIM = poppy
 # The simulator runs four-state and exits 1 on an error or a failed assertion.
 SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_64x64.v
 SIM_RUN = $(SIM) sim $(SIM_MODELS) $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) +period_ns=0.941 $(3)
+
+# OWN SIGN-OFF CHECKS
+# Scan shift on a netlist, zero delay from an unknown start: $(1) cell libraries, whose
+# modules are never tops, $(2) models, netlists and the generated bench last.
+SCAN_SIM = $(SIM) sim $(addprefix -v ,$(1)) $(2) --top scan_shift_tb --timescale 1ns/1ps -nospecify \
+  --threads $(THREADS) --seed 1
+# Two-state build of the top-level bench that dumps activity: $(1) build folder, $(2) sources.
+# Nets whose names start with an underscore are dumped too, as most netlist nets do.
+TRACE_BUILD = $(SIM) verilate --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style --top-module power_trace --Mdir $(1) -j $(THREADS) $(2) -o power_trace
+# One run of that build from the project root: $(1) build folder, $(2) plusargs. A run
+# that stops on an error of the simulator can still exit 0, so the caller reads the
+# bench's verdict from the log.
+TRACE_RUN = $(1)/power_trace +period_ns=0.941 $(2)
