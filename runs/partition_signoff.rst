@@ -1,7 +1,7 @@
 Partition sign-off
 ==================
 
-The whole sign-off of ``cpr_subcarrier`` passes on the layout of commit 5a48d3b and its successors up to 7490eb4 (the flow scripts did not change in between, and the rebuild reproduced the same final figures). The run was ``signoff run signoff/cpr_subcarrier.toml -j 5``, about 16 minutes, after a first run with ``--record`` wrote ``runs/signoff.csv``.
+The whole sign-off of ``cpr_subcarrier`` passes on commit 7490eb4. The layout is the one that ``make partition`` rebuilt after the tree builder's option moved into a hook, with the same final figures as the first route. The run was ``signoff run signoff/cpr_subcarrier.toml -j 5``, about 16 minutes, after a first run with ``--record`` wrote ``runs/signoff.csv``.
 
 The first whole run failed on two checks. The mutant score was 22 of 30 over all modules, because the cases used clean DP-QPSK near the lattice points and a scoring error seldom moved the minimum. The ``scoring`` case (random and near-tie symbols at a different gain per subcarrier, then directed phase steps) raised it to 29 of 30, and the control draw stands at 15 of 20. The second failure was the missing record, which a run with ``--record`` supplied.
 
