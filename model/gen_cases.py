@@ -493,6 +493,39 @@ PHASE_STEP_EVENTS = [
 ]
 
 
+# PHASOR_SUM keeps the sum of the last reports, and it is the only place where PH_RE is
+# seen. A closing step just before the end of traffic puts these steps into the last
+# report of subcarriers 0 to 4, so that every PH_RE entry other than 0 enters that sum.
+# The last window holds only the nine scored symbols up to the end, so the step has to
+# start at symbol 2 of a cycle to be taken on the last cycle and not one earlier.
+CLOSING_STEPS = {0: -2, 1: -1, 2: 1, 3: 2, 4: 3}
+CLOSING_WINDOW = 6
+CLOSING_SYMBOL = 2
+
+
+def traffic_with_steps(seed, valid, amplitude, phase, frequency, steps, inner_steps):
+    """channel.Traffic, with inner_steps[k] as (cycle, symbol, turns) jumps that start inside a cycle."""
+    rng = np.random.default_rng(seed)
+    traffic = object.__new__(channel.Traffic)
+    traffic.valid = np.asarray(valid, dtype=bool)
+    cycles, subcarriers = traffic.valid.shape
+    traffic.tx = np.zeros((cycles, subcarriers, channel.SYMBOLS, 4), dtype=np.int64)
+    traffic.data = np.zeros((cycles, subcarriers, channel.SYMBOLS, 4), dtype=np.int64)
+    for k in range(subcarriers):
+        traffic.tx[:, k] = channel.dp_qpsk(rng, cycles)
+        turns = channel.symbol_phase(traffic.valid[:, k], phase[k], frequency, steps[k])
+        for cycle, symbol, jump in inner_steps[k]:
+            turns[cycle, symbol:] += jump
+            turns[cycle + 1:] += jump
+        traffic.data[:, k] = channel.receive(rng, traffic.tx[:, k], traffic.valid[:, k], amplitude[k], turns, NOISE)
+    return traffic
+
+
+def last_report(result, k):
+    reports = np.flatnonzero(result.trace.phasor_valid[:, k])
+    return int(reports[-1]) if len(reports) else None
+
+
 def scoring_phase_steps():
     cycles = 900
     grid = 4 * PHASES
@@ -501,13 +534,40 @@ def scoring_phase_steps():
     offset = 100
     ki = 32
     kp = 64
-    steps = [[] for _ in range(SUBCARRIERS)]
-    for cycle, moves in PHASE_STEP_EVENTS:
-        for k, move in moves.items():
-            steps[k].append((cycle, move / grid))
     amplitude = [NOMINAL] * SUBCARRIERS
-    traffic = channel.Traffic(1002, np.ones((cycles, SUBCARRIERS), dtype=bool), amplitude, phase, word_turns(offset), steps)
-    result = simulate(MarfaCpr(PHASES), config(freq_init=offset, ki=ki, kp=kp), traffic)
+    phasor_re = tables.phasor_re(PHASES)
+    phasor_im = tables.phasor_im(PHASES)
+
+    def run(closing):
+        steps = [[] for _ in range(SUBCARRIERS)]
+        for cycle, moves in PHASE_STEP_EVENTS:
+            for k, move in moves.items():
+                steps[k].append((cycle, move / grid))
+        inner_steps = [[] for _ in range(SUBCARRIERS)]
+        for k, cycle in closing.items():
+            inner_steps[k].append((cycle, CLOSING_SYMBOL, CLOSING_STEPS[k] / grid))
+        valid = np.ones((cycles, SUBCARRIERS), dtype=bool)
+        traffic = traffic_with_steps(1002, valid, amplitude, phase, word_turns(offset), steps, inner_steps)
+        return simulate(MarfaCpr(PHASES), config(freq_init=offset, ki=ki, kp=kp), traffic)
+
+    def closing_delta(result, k):
+        report = last_report(result, k)
+        if report is None:
+            return None
+        step = int(result.trace.estimate[report - 1, k]) - int(result.trace.estimate[report - 2, k])
+        return ((step + half) % grid) - half
+
+    # Whether the truncated windows at the end take a step one cycle early or late depends
+    # on the scores, so each subcarrier gets the latest start that gives its step.
+    closing = {}
+    for cycle in range(cycles - 1, cycles - 1 - CLOSING_WINDOW, -1):
+        trial = run({k: cycle for k in CLOSING_STEPS})
+        for k, move in CLOSING_STEPS.items():
+            if k not in closing and closing_delta(trial, k) == ((move + half) % PHASES) - half:
+                closing[k] = cycle
+    missing = sorted(set(CLOSING_STEPS) - set(closing))
+    require(not missing, f"scoring: no start of the closing step found for subcarriers {missing}")
+    result = run(closing)
 
     # CHECKS AGAINST THE MODEL
     # The window of cycle c is centred on symbol 4c+1, so a step that starts at symbol 0
@@ -536,13 +596,33 @@ def scoring_phase_steps():
         lines.append((f"phase_step_{number}", f"cycle {cycle}, new estimate from cycle {cycle}, first output line "
                                               f"{cycle + LATENCY}: " + "; ".join(parts) + f"; phasor_im sum {total}"))
 
+    # Closing steps: the last report of each subcarrier, and their sum in PHASOR_SUM
+    deltas = []
+    for k in range(SUBCARRIERS):
+        delta = closing_delta(result, k)
+        target = ((CLOSING_STEPS[k] + half) % PHASES) - half if k in CLOSING_STEPS else 0
+        require(delta == target, f"scoring: the last report of subcarrier {k} has step {delta}, expected {target}")
+        require(result.trace.phasor_im[last_report(result, k), k] == phasor_im[delta],
+                f"scoring: the last report of subcarrier {k} is not PH_IM[{delta}]")
+        deltas.append(delta)
+    require(len({last_report(result, k) for k in range(SUBCARRIERS)}) == 1, "scoring: the last reports are not in one cycle")
+    final = dict(result.final)
+    expected_sum = ((sum(phasor_im[d] for d in deltas) & 0x7FF) << 16) | (sum(phasor_re[d] for d in deltas) & 0x7FF)
+    require(final[subsystem.PHASOR_SUM] == expected_sum,
+            f"scoring: PHASOR_SUM reads {final[subsystem.PHASOR_SUM]:08x}, the tables give {expected_sum:08x}")
+    parts = [f"subcarrier {k} {CLOSING_STEPS[k] * 90 / PHASES:+g} degrees from symbol {CLOSING_SYMBOL} of cycle {closing[k]}"
+             for k in sorted(closing)]
+    parts.append(f"last report steps {' '.join(map(str, deltas))}, PHASOR_SUM {expected_sum:08x}")
+    lines.append(("closing_steps", "; ".join(parts)))
+
     # CHECKS AGAINST THE TRANSMITTED SYMBOLS
     # Between steps every output holds one quadrant. Across a step of half a quarter
     # turn the output turns by a quadrant, because the estimate moves the other way.
+    # The closing steps come too late for the estimates to follow them.
     quadrants = []
     for k in range(SUBCARRIERS):
         moves = [(cycle, event[k]) for cycle, event in PHASE_STEP_EVENTS if k in event]
-        bounds = [0] + [cycle for cycle, _ in moves] + [cycles]
+        bounds = [0] + [cycle for cycle, _ in moves] + [closing.get(k, cycles)]
         held = [require_locked("scoring phase steps", result, [k], np.arange(a, b))[0] for a, b in zip(bounds, bounds[1:])]
         for (cycle, move), a, b in zip(moves, held, held[1:]):
             delta = ((move + half) % PHASES) - half

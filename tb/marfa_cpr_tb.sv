@@ -410,6 +410,51 @@ module marfa_cpr_tb;
     write_then_read_now(address, value, rdata);
   endtask
 
+  // Two writes back to back, the second address phase inside the first data phase.
+  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_value, input logic [11:0] second_address,
+                            input logic [31:0] second_value);
+    bus_edge();
+    bus_address(1'b1, 2'b10, 1'b1, first_address, 3'd2);
+    bus_edge();
+    bus_address(1'b1, 2'b10, 1'b1, second_address, 3'd2);
+    ahb_hwdata = first_value;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      note_error($sformatf("write of %s followed by a write of %s did not end OKAY", reg_name(first_address), reg_name(second_address)));
+    end else if (is_rw(first_address)) begin
+      shadow[first_address[7:2]] = first_value & rw_mask(first_address);
+    end
+    bus_edge();
+    bus_idle();
+    ahb_hwdata = second_value;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      note_error($sformatf("write of %s behind a write of %s did not end OKAY", reg_name(second_address), reg_name(first_address)));
+    end else if (is_rw(second_address)) begin
+      shadow[second_address[7:2]] = second_value & rw_mask(second_address);
+    end
+    bus_edge();
+    ahb_hwdata = 32'h0;
+  endtask
+
+  // Reads back to back, starting at once: the next hclk edge samples the first address phase.
+  task automatic read_burst_now(input logic [11:0] addresses [4], output logic [31:0] values [4]);
+    foreach (addresses[index]) begin
+      bus_address(1'b1, 2'b10, 1'b0, addresses[index], 3'd2);
+      if (index > 0) begin
+        @(negedge hclk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) note_error($sformatf("burst read of %s did not end OKAY", reg_name(addresses[index - 1])));
+        values[index - 1] = ahb_hrdata;
+      end
+      bus_edge();
+    end
+    bus_idle();
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) note_error($sformatf("burst read of %s did not end OKAY", reg_name(addresses[3])));
+    values[3] = ahb_hrdata;
+    bus_edge();
+  endtask
+
   // Polls STATUS until READY and CORE_LOADED are 1 and CFG_BUSY is 0.
   task automatic wait_running(input string why);
     logic [31:0] status;
@@ -731,6 +776,34 @@ module marfa_cpr_tb;
     check_final(folder);
   endtask
 
+  // FREQUENCY LOAD
+  // Runs after a case that closed the loop and moved the word away from FREQ_INIT. With no phasor valid the
+  // word holds, and only a write of FREQ_INIT may reload the integrator. A read of FREQ_INIT and a rewrite of
+  // CTRL must leave the word where the loop put it.
+  task automatic check_frequency_load();
+    logic [31:0] held_word;
+    logic [15:0] new_word;
+    if (shadow_of(REG_CTRL)[1] !== 1'b1) abort("the frequency load check needs LOOP_EN at 1");
+    reg_read(REG_FREQ_WORD, held_word);
+    if (held_word[15:0] == shadow_of(REG_FREQ_INIT)[15:0]) abort("the frequency load check needs a word that the loop moved away from FREQ_INIT");
+
+    // Read of FREQ_INIT, then CTRL rewritten with its own value
+    reg_expect(REG_FREQ_INIT, shadow_of(REG_FREQ_INIT), "read of FREQ_INIT with the loop closed");
+    reg_write(REG_CTRL, shadow_of(REG_CTRL));
+    wait_running("CTRL rewritten with the loop closed");
+    core_cycles(FRESH_SNAPSHOT);
+    reg_expect(REG_FREQ_WORD, held_word, "word after a read of FREQ_INIT and a rewrite of CTRL");
+
+    // New FREQ_INIT with the loop open, the next transfer right behind the write
+    new_word = ~held_word[15:0];
+    reg_write(REG_CTRL, 32'h1);
+    write_pair(REG_FREQ_INIT, {16'h0, new_word}, REG_GAIN_HI, shadow_of(REG_GAIN_HI));
+    wait_running("FREQ_INIT written with the loop open");
+    core_cycles(FRESH_SNAPSHOT);
+    reg_expect(REG_FREQ_WORD, {16'h0, new_word}, "word after a write of FREQ_INIT with the loop open");
+    check_core_copy("after the frequency load check");
+  endtask
+
   // CORE RESET IN MID-TRAFFIC
   // Replays the loaded stimulus, asserts core_rst_n for exactly eight core cycles in its middle, reads a
   // register in the first hclk cycle after the release, and times READY with probe symbols. A probe group is
@@ -830,6 +903,59 @@ module marfa_cpr_tb;
     end
   endtask
 
+  // READY AFTER A LONG CORE RESET
+  // With core_rst_n held far beyond its minimum, the replay is already waiting at the core when the reset
+  // ends. It lands on the sixth edge after core_rst_n rises (two synchronizer stages, two pipeline registers
+  // and the reset register release on edges 1 to 5), and READY follows four edges later, so edge 11 is the
+  // first to accept a group. Zero probes on alternate cycles, offset by subcarrier, find that edge.
+  localparam int LONG_RESET_CYCLES = 32;
+  localparam int FIRST_ACCEPT_EDGE = 11;
+
+  task automatic check_ready_after_long_reset();
+    bit probe_in [SUBCARRIERS][64];
+    bit enabled [SUBCARRIERS];
+    bit want;
+    int sample;
+    if (shadow_of(REG_CTRL)[0] !== 1'b1) abort("the long core reset check needs RUN at 1");
+    foreach (probe_in[k, n]) probe_in[k][n] = 1'b0;
+    for (int k = 0; k < SUBCARRIERS; k++) enabled[k] = shadow_of(REG_SC_ENABLE)[k];
+
+    drive_invalid();
+    core_cycles(LATENCY + 2);
+    @(posedge core_clk);
+    #0.15 core_rst_n = 1'b0;
+    repeat (LONG_RESET_CYCLES) @(posedge core_clk);
+    #0.15 core_rst_n = 1'b1;
+
+    // Edge n samples the probe driven here, and the negedge before edge n shows the group sampled at n-21.
+    idle_check = 1'b0;
+    for (int n = 1; n <= FIRST_ACCEPT_EDGE + LATENCY + 3; n++) begin
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        probe_in[k][n] = n <= FIRST_ACCEPT_EDGE + 1 && (n + k) % 2 == 0;
+        in_valid[k] = probe_in[k][n];
+        in_data[k] = 128'h0;
+      end
+      @(negedge core_clk);
+      sample = n - LATENCY;
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        want = sample >= FIRST_ACCEPT_EDGE && probe_in[k][sample] && enabled[k];
+        if (out_valid[k] !== want) begin
+          note_error($sformatf("long core reset: sym_out_valid_%0d is %b for the group sampled on edge %0d after core_rst_n rose, expected %b",
+                               k, out_valid[k], sample, want));
+        end else if (want && out_data[k] !== 128'h0) begin
+          note_error($sformatf("long core reset: probe output of subcarrier %0d is %h", k, out_data[k]));
+        end
+      end
+      core_edge();
+    end
+    drive_invalid();
+    idle_check = 1'b1;
+
+    // The probes moved the accumulator unless the word was 0.
+    if (shadow_of(REG_FREQ_INIT) != 32'h0) core_reset_idle();
+    else wait_running("after the long core reset");
+  endtask
+
   // FABRIC RESET
   // ahb_hresetn low for exactly eight hclk cycles with a write attempted inside, then a write and a read in
   // the first cycle after it, then every configuration register at its reset value and the core state kept.
@@ -906,6 +1032,7 @@ module marfa_cpr_tb;
     load_folder(folder, "reset_core/seg1");
     if (!meta.exists("start") || meta["start"] != "core_reset") abort("reset_core/seg1 does not start from a core reset");
     play_and_check(folder);
+    check_ready_after_long_reset();
   endtask
 
   // RESET SWEEP
@@ -1029,6 +1156,44 @@ module marfa_cpr_tb;
       core_cycles(FRESH_SNAPSHOT);
       check_core_copy({why, ", then a new FREQ_INIT"});
     end
+  endtask
+
+  // BOTH RESETS, FABRIC RELEASED LAST
+  // The core leaves its reset while the fabric is still in reset, takes a snapshot of its reset copy and
+  // holds the request. The snapshot lands on the first hclk edge after ahb_hresetn rises, and the replay that
+  // follows brings the same reset values, so reads from the first cycle on show exactly those.
+  task automatic both_resets_fabric_last();
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+    logic [31:0] expected [4];
+    addresses = '{REG_ACTIVE_GAIN_HI, REG_ACTIVE_GAIN_LO, REG_ACTIVE_LOOP, REG_ACTIVE_CTRL};
+
+    bus_edge();
+    ahb_hresetn = 1'b0;
+    @(posedge core_clk);
+    #0.15 core_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    #0.15 core_rst_n = 1'b1;
+    core_cycles(40);    // the core leaves reset, takes its snapshot and the request passes the hclk synchronizer
+    bus_edge();
+    ahb_hresetn = 1'b1;
+    shadow_reset();
+    expected[0] = shadow_of(REG_GAIN_HI);
+    expected[1] = shadow_of(REG_GAIN_LO);
+    expected[2] = shadow_of(REG_LOOP_GAIN);
+    expected[3] = active_ctrl_of_shadow();
+    read_burst_now(addresses, values);
+    foreach (addresses[index]) begin
+      if (values[index] !== expected[index]) begin
+        note_error($sformatf("both resets, fabric released last: %s reads %h in hclk cycle %0d after the release, expected %h",
+                             reg_name(addresses[index]), values[index], index + 1, expected[index]));
+      end
+    end
+
+    wait_running("both resets, fabric released last");
+    core_cycles(FRESH_SNAPSHOT);
+    for (logic [11:0] address = REG_CTRL; address <= REG_GAIN_HI; address += 4) reg_expect(address, shadow_of(address), "both resets, fabric released last");
+    check_core_copy("both resets, fabric released last");
   endtask
 
   // REGISTERS
@@ -1170,6 +1335,8 @@ module marfa_cpr_tb;
     wait_running("end of the register test");
     core_cycles(FRESH_SNAPSHOT);
     check_core_copy("core copy at the end");
+
+    both_resets_fabric_last();
   endtask
 
   // MAIN
@@ -1192,7 +1359,11 @@ module marfa_cpr_tb;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
-      "gaps", "amplitude", "freq_min_gain", "freq_max_gain", "freq_init": run_single_case(test_name);
+      "gaps", "amplitude", "freq_min_gain", "freq_init": run_single_case(test_name);
+      "freq_max_gain": begin
+        run_single_case(test_name);
+        check_frequency_load();
+      end
       "reset_core": run_reset_core();
       "reset_fabric", "scoring": run_segmented_case(test_name);
       "reset_sweep": test_reset_sweep();
