@@ -227,16 +227,18 @@ picture-top: $(TOP_DIR)/repair.stamp
 	  > $(TOP_DIR)/picture.log 2>&1
 
 # TOP CLOCK TREE AND ROUTING
-# The stages follow those of the partition. The top's GDS takes the partition's GDS for
-# each of the eight instances.
-TOP_ROUTE_STAGES := cts cts_repair hold route_global route_detail eco final
+# The stages follow those of the partition, with one more ECO round for drive strength
+# ahead of the fill. The top's GDS takes the partition's GDS for each of the eight
+# instances.
+TOP_ROUTE_STAGES := cts cts_repair hold route_global route_detail eco eco_drive final
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,cts,repair,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,cts_repair,cts,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,hold,cts_repair,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,route_global,hold,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,route_detail,route_global,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,eco,route_detail,$(TOP_FLOW_INPUTS)))
-$(eval $(call layout_stage,$(TOP_DIR),flow/top,final,eco,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,eco_drive,eco,$(TOP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,final,eco_drive,$(TOP_FLOW_INPUTS)))
 
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_DIR)/views/$(PARTITION).lef
@@ -325,10 +327,8 @@ own-tests:
 	@echo "own tests failed their bad inputs, as they must"
 
 # OWN SIGN-OFF CHECKS
-# Targets that the sign-off command does not measure, on the final netlists: scan shift
-# through every chain, the idle power ratio and the SLVT share. Each prints one PASS or
-# FAIL line with its figure. The -bad targets feed each check a broken input and fail if
-# it passes. Add top to CHECK_LEVELS once the top has a final netlist.
+# Each check prints one PASS or FAIL line with its figure, and each -bad target fails if
+# its check passes a broken input. Add top to CHECK_LEVELS once the top has a final netlist.
 .PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad
 CHECK_DIR := build/checks
 CHECK_LEVELS ?= partition
@@ -405,7 +405,7 @@ $(POWER_DIR)/obj/power_trace: $(POWER_SOURCES)
 	rm -rf $(POWER_DIR)/obj
 	$(call TRACE_BUILD,$(POWER_DIR)/obj,$(POWER_SOURCES)) > $(POWER_DIR)/build.log 2>&1
 
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/power_trace scripts/vcd_window.py
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/power_trace scripts/vcd_window.py $(wildcard tests/cases/idle/* tests/cases/workload/*)
 	$(call TRACE_RUN,$(POWER_DIR)/obj,+test=$* +vcd=$(POWER_DIR)/$*_full.vcd) > $(POWER_DIR)/$*.log 2>&1
 	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { echo "FAIL idle ratio: the $* run did not pass"; exit 1; }
 	python3 scripts/vcd_window.py $(POWER_DIR)/$*_full.vcd $@.part --scope power_trace.bench.dut.u_sc0 \
@@ -448,3 +448,81 @@ slvt-check-bad: $(PART_DIR)/final.v
 	else \
 	  echo "SLVT check failed the swapped netlist, as it must"; \
 	fi
+
+# FLAT TIMING
+# Both levels timed together, the partition's routed netlist and wires on all eight
+# placements, in each mode at each corner. Each run prints one PASS or FAIL line and
+# writes its table to build/flat/flat_MODE_CORNER.txt. Until the top has a final
+# netlist, its latest stage stands in, with wires estimated where it has no routes.
+.PHONY: flat-timing flat-timing-bad
+FLAT_DIR := build/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_TOP_STAGE := $(firstword $(foreach stage,final eco route_detail route_global hold cts_repair repair,\
+  $(if $(wildcard $(TOP_DIR)/$(stage).stamp),$(stage))))
+ifeq ($(FLAT_TOP_STAGE),final)
+FLAT_TOP_NETLIST := $(TOP_DIR)/final.v
+flat_top_spef = $(firstword $(wildcard $(TOP_DIR)/views/$(TOP)_$(1).spef $(TOP_DIR)/final_$(1).spef) $(TOP_DIR)/final.spef)
+FLAT_TOP_WIRES := extracted from the final layout
+else
+FLAT_TOP_NETLIST := $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).v
+flat_top_spef = $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).spef
+FLAT_TOP_WIRES := $(if $(filter eco route_detail,$(FLAT_TOP_STAGE)),extracted,estimated) at the $(FLAT_TOP_STAGE) stage
+endif
+
+$(FLAT_DIR)/top.stamp: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@if [ -z "$(FLAT_TOP_STAGE)" ]; then echo "FAIL flat timing: the top has no placed database"; exit 1; fi
+	@if [ "$(FLAT_TOP_STAGE)" != final ]; then \
+	  BUILD_DIR=$(TOP_DIR) FLAT_STEP=top FLAT_DIR=$(FLAT_DIR) FLAT_TOP_ODB=$(TOP_DIR)/$(FLAT_TOP_STAGE).odb \
+	    $(call PNR,scripts/flat_timing.tcl,$(FLAT_DIR)/top.log) > /dev/null || \
+	    { echo "FAIL flat timing: no netlist or wires from $(TOP_DIR)/$(FLAT_TOP_STAGE).odb"; exit 1; }; \
+	fi
+	@echo "top: $(FLAT_TOP_NETLIST), wires $(FLAT_TOP_WIRES)" | tee $@
+
+# One step of the script, which prints its verdict into its log: $(1) step, $(2) mode,
+# $(3) corner, $(4) output folder, $(5) top constraints, $(6) partition parasitics,
+# $(7) top parasitics.
+flat_step = BUILD_DIR=$(PART_DIR) FLAT_STEP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(4) \
+  FLAT_SDC=$(strip $(5)) FLAT_PART_NETLIST=$(PART_DIR)/final.v FLAT_PART_SPEF=$(strip $(6)) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(strip $(7)) FLAT_TOP_WIRES="$(FLAT_TOP_WIRES)" \
+  FLAT_PARTITION_PORTS=$(4)/partition_$(2)_$(3).txt \
+  $(call PNR,scripts/flat_timing.tcl,$(4)/$(1)_$(2)_$(3).log) > /dev/null; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(4)/$(1)_$(2)_$(3).log || echo "FAIL $(1) timing $(2) $(3): no verdict in its log"; \
+  if grep -E '$(PNR_SDC_FAULTS)' $(4)/$(1)_$(2)_$(3).log; then \
+    echo "FAIL $(1) timing $(2) $(3): constraints that match nothing"; status=1; fi; \
+  [ $$status -eq 0 ] && grep -q '^PASS' $(4)/$(1)_$(2)_$(3).log
+
+# The partition is timed alone first, for the slack that its own budgets give each port.
+flat_run = ( $(call flat_step,partition,$(1),$(2),$(3),$(4),$(5),$(6)) ) && \
+  ( $(call flat_step,flat,$(1),$(2),$(3),$(4),$(5),$(6)) )
+
+# A missing partition product stops the run with a FAIL line instead of rebuilding it.
+FLAT_PART_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(PART_DIR)/views/$(PARTITION)_$(corner).spef)
+$(filter-out $(CHECK_INPUTS),$(FLAT_PART_SPEFS)):
+	@echo "FAIL $@ is missing: build the partition's views first"; exit 1
+
+flat-timing: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(FLAT_PART_SPEFS)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(mode),$(corner),$(FLAT_DIR),constraints/$(TOP).$(mode).sdc,\
+	    $(PART_DIR)/views/$(PARTITION)_$(corner).spef,$(call flat_top_spef,$(corner))) || status=1;)) \
+	exit $$status
+
+# Two broken inputs, each of which must fail: the core clock cut to 600 ps, and a top
+# parasitics file cut after its first 100 nets.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(PARTITION)_slow.spef
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/period $(FLAT_BAD_DIR)/wires
+	@sed 's/-name core_clk -period 941 /-name core_clk -period 600 /' constraints/$(TOP).func.sdc \
+	  > $(FLAT_BAD_DIR)/period/$(TOP).func.sdc
+	@grep -q 'core_clk -period 600 ' $(FLAT_BAD_DIR)/period/$(TOP).func.sdc
+	@cp constraints/$(TOP).common.sdc $(FLAT_BAD_DIR)/period/
+	@awk '/^\*D_NET/ { nets++ } nets <= 100' $(call flat_top_spef,slow) > $(FLAT_BAD_DIR)/wires/$(TOP).spef
+	@if ( $(call flat_run,func,slow,$(FLAT_BAD_DIR)/period,$(FLAT_BAD_DIR)/period/$(TOP).func.sdc,\
+	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(call flat_top_spef,slow)) ); then \
+	  echo "flat timing passed a core clock of 600 ps"; exit 1; fi
+	@if ( $(call flat_run,func,slow,$(FLAT_BAD_DIR)/wires,constraints/$(TOP).func.sdc,\
+	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(FLAT_BAD_DIR)/wires/$(TOP).spef) ); then \
+	  echo "flat timing passed without the top's wires"; exit 1; fi
+	@echo "flat timing failed the cut period and the cut parasitics, as it must"

@@ -1,14 +1,13 @@
-include = "signoff/marfa_cpr.limits.toml"
+include = ["signoff/marfa_cpr.limits.toml", "signoff/marfa_cpr.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
 views = "build/cpr_subcarrier/views"
 
-# The flow ends at the repaired placement for now, and no stage writes the GDS yet.
 [files]
 synth = "build/marfa_cpr/synth.v"
-def = "build/marfa_cpr/repair.def"
+def = "build/marfa_cpr/final.def"
 gds = "build/marfa_cpr/final.gds"
 
 [[macro]]
@@ -149,6 +148,11 @@ reason = "configuration word held on hclk from capture until the acknowledge ret
 scheme = "qualified"
 from = ["u_status_sender.held_*"]
 reason = "status snapshot held on core_clk from capture until the acknowledge returns, and the fabric copies it only in the landing cycle that follows the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "bit 0 of the transfer type only separates SEQ from NONSEQ and BUSY from IDLE, which the register slave treats alike"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,9 +19,12 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS BY LOCATION
-# The core_clk flops are cut into bands from the north, one for each core chain, and each
-# chain snakes east and west through an even number of strips of its band. The hclk
-# flops form one chain of their own, so no chain mixes clocks.
+# Every core chain starts in the north band, below the scan inputs, takes a band of the
+# spine and ends in the south band, above the scan outputs. Its ends are then bank
+# registers, which the clock tree keeps near the mean arrival, as every register on a port
+# path must be. Each band of flops is divided among the chains west to east, or north
+# to south in the spine, and each part snakes east and west through an even number of
+# strips. The hclk flops form one chain of their own, so no chain mixes clocks.
 proc serpentine {flops strip_height} {
   set flops [lsort -real -decreasing -index 2 $flops]
   set span [expr {[lindex $flops 0 2] - [lindex $flops end 2]}]
@@ -34,13 +37,37 @@ proc serpentine {flops strip_height} {
   }
   lmap flop $order { lindex $flop 0 }
 }
+proc share {flops count sort} {
+  set flops [lsort -real {*}$sort $flops]
+  set size [expr {int(ceil([llength $flops] / double($count)))}]
+  set parts {}
+  for {set part 0} {$part < $count} {incr part} {
+    lappend parts [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  }
+  return $parts
+}
+set partition_boxes [lmap name [concat $west_column $east_column] { [$block findInst $name] getBBox }]
+set partitions_top [expr {[tcl::mathfunc::max {*}[lmap box $partition_boxes { $box yMax }]] / double($dbu)}]
+set partitions_bottom [expr {[tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMin }]] / double($dbu)}]
+set north {}
+set spine {}
+set south {}
+foreach flop $core_flops {
+  set y [lindex $flop 2]
+  if {$y > $partitions_top} {
+    lappend north $flop
+  } elseif {$y < $partitions_bottom} {
+    lappend south $flop
+  } else {
+    lappend spine $flop
+  }
+}
 set chain_count [llength $scan_core_chains]
-set chain_length [expr {int(ceil([llength $core_flops] / double($chain_count)))}]
-set core_flops [lsort -real -decreasing -index 2 $core_flops]
 set chains {}
-foreach j $scan_core_chains {
-  set band [lrange $core_flops [expr {$j * $chain_length}] [expr {($j + 1) * $chain_length - 1}]]
-  dict set chains $j [serpentine $band $scan_strip_height]
+foreach j $scan_core_chains north_part [share $north $chain_count {-index 1}] \
+    spine_part [share $spine $chain_count {-decreasing -index 2}] south_part [share $south $chain_count {-index 1}] {
+  dict set chains $j [concat [serpentine $north_part $scan_strip_height] [serpentine $spine_part $scan_strip_height] \
+    [serpentine $south_part $scan_strip_height]]
 }
 dict set chains $scan_fabric_chain [serpentine $fabric $scan_strip_height]
 dict for {j chain} $chains {

@@ -9,20 +9,23 @@ set partition_dir [file join [file dirname $build_dir] $partition]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+# Libraries by corner, each ending with the partition's timing view of that corner
+set partition_lef $partition_dir/views/$partition.lef
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set ${corner}_libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
   }
+  lappend ${corner}_libs $partition_dir/views/${partition}_$corner.lib
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# Clock inverters stay out of data paths, where the floorplan check cannot follow a scan chain through them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* CKINV*}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set partition_lef $partition_dir/views/$partition.lef
-set partition_lib $partition_dir/views/${partition}_slow.lib
-lappend slow_libs $partition_lib
 
 # FLOORPLAN
 set spine_width 30.0
@@ -42,6 +45,7 @@ set east_column {u_sc4 u_sc5 u_sc6 u_sc7}
 set bank_rows 20               ;# outer rows of each band that hold the bank registers
 set bus_repeater_cell BUFx4_ASAP7_75t_R
 set bus_repeater_rows 8        ;# rows of each band and channel that hold repeaters
+set bank_reach 10.0           ;# repair buffers this near a bank region join it
 
 # POWER GRID
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -60,19 +64,127 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+set bus_layers M6-M7          ;# symbol buses, M7 over the partitions and M6 in the channels
+
+# CLOCK TREE
+set clock_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_leaf_fanout 64                  ;# registers on a leaf buffer of the tree
+set clock_delay_cell BUFx4_ASAP7_75t_R   ;# pads the taps that come early
+set bank_offset 25                        ;# output bank behind the input bank, ps
+set clock_balance_step 12                 ;# a pin within this many ps of its aim is balanced
+set trunk_offset 3.0                      ;# trunk buffers stand this far east of the row taps
+# Behind the tree the scan flops may be sized and change flavour like any other cell.
+set tree_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells SDF*] SDFL*]
+# Hold repair may also use the delay cells, which the *xp* pattern bars elsewhere.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set routing_adjustment 0.25   ;# capacity held back on every routing layer
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # TIMING
 set rc_file $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+set setup_margin 10           ;# room for the hold buffers and the routes to come
+set hold_margin 5
+set eco_setup_margin 2
+set slew_margin 20            ;# percent of each slew limit kept in hand
+set output_budget 420         ;# outside share of sym_out_*, counted from the core_clk port
+set max_wire_length 150       ;# longest wire without a repeater, um
 
-# Opens the database of an earlier stage with the views and constraints that timing needs.
-proc open_stage {odb} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# Opens the database of an earlier stage with the views and constraints that timing needs,
+# at one corner or several. Behind the tree (::clock_tree_built) clocks are propagated and
+# clock wires are estimated on their own layer.
+proc open_stage {odb {corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   read_db $odb
-  read_sdc $::sdc_file
+  if {[info exists ::env(TOOL_HOOKS)]} {
+    source $::env(TOOL_HOOKS)/repair_options.tcl
+  }
+  read_constraints
   source $::rc_file
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  keep_bus_layers
+}
+
+# Reads the constraints, which count every port from the mean clock arrival as sign-off
+# does. The output bank is clocked from an early tap, outside the balancing of the
+# partitions, and must meet its budget counted from the core_clk port, with its insertion
+# delay and derates (design review S4). The flow times setup at sym_out_* that way.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  set ports [get_ports {sym_out_valid_* sym_out_data_*}]
+  set_output_delay -clock core_clk -max $::output_budget $ports
+  set_output_delay {*}[at_mean_arrival core_clk] -min 0 $ports
+}
+
+# The symbol buses keep to bus_layers between two repeaters, where they cross the
+# partitions. The wires at their ends turn in the bands and channels on any layer.
+proc keep_bus_layers {} {
+  if {![info exists ::env(TOOL_HOOKS)]} return
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match bus_repeater* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {[llength $loads] == 1 && [string match bus_repeater* [[lindex $loads 0] getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  set net_layers $::bus_layers
+  set layer_nets [get_nets $nets]
+  source $::env(TOOL_HOOKS)/net_layers.tcl
+}
+
+# Buffers that a repair puts in front of the bank registers, in their band, join their
+# bank's placement region, so that they are placed beside it and not in the rows of the
+# repeaters. Those further away, which cut a long wire, stay where the repair put them.
+proc join_bank_regions {} {
+  set added 1
+  set joined 0
+  while {$added} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      if {[string match bus_repeater* [$inst getName]]} continue
+      set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set groups [lsort -unique [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set group [[$iterm getInst] getGroup]
+        expr {$group eq "NULL" ? "" : [$group getName]}
+      }]]
+      if {[llength $groups] != 1 || ![string match *_bank_* [lindex $groups 0]]} continue
+      set group [[ord::get_db_block] findGroup [lindex $groups 0]]
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      lassign [$inst getLocation] x y
+      set reach [expr {round($::bank_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+      if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+        $group addInst $inst
+        set added 1
+        incr joined
+      }
+    }
+  }
+  puts "bank regions: $joined buffers joined"
 }
 
 # SCAN
