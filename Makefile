@@ -24,7 +24,7 @@ SYNC_MODULES := cpr_sync cpr_reset_sync
 
 .PHONY: all synth synth-top place partition place-top views gds picture-routed ci ci-flow equivalence check-floorplan \
         check-floorplan-bad picture clean-partition clean-top FORCE
-all: place
+all: partition top
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs differs from the one in its stamp, whatever
@@ -526,3 +526,14 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(FLAT_BAD_DIR)/wires/$(TOP).spef) ); then \
 	  echo "flat timing passed without the top's wires"; exit 1; fi
 	@echo "flat timing failed the cut period and the cut parasitics, as it must"
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the whole sign-off of each level, the
+# partition first since the top's check of levels reads its verdict, and the project's own
+# checks. One whole run at a time.
+.PHONY: signoff
+signoff: partition top
+	signoff run signoff/$(PARTITION).toml -j 8 --out build/signoff/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
+	$(MAKE) scan-check idle-ratio slvt-check flat-timing
+
