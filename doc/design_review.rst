@@ -22,7 +22,7 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - Every valid bit is on a free clock, and only data registers sit behind valid gates. The estimator's gate stays open while any phasor valid is in flight in its stages.
      - * ``+test=gaps`` (single-cycle gaps and long idles, outputs and frequency word against the model)
        * ``+test=idle`` and the idle power run
-     - written, idle power run planned
+     - written, idle power run (1.2% of full load)
    * - R2
      - The core reset pulses after traffic has stopped and the root gate has closed. The synchronous reset never reaches the gated registers, so accumulators, window and estimate keep their old values. At power-up the root enable is unknown.
      - high
@@ -76,40 +76,40 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - The kit's placeholder SRAM Liberty charges 1.345 pJ on every edge of both clocks, about 5.7 mW, and sign-off adds the 1.2 mW on top. The 16 SRAMs then count about 110 mW.
      - high
      - The flow and sign-off read a run-time copy of the SRAM Liberty with its power groups removed and its timing unchanged.
-     - * first partition sign-off (macro power 2.4 mW)
-     - planned
+     - * first partition sign-off (macro power 2.46 mW for the two SRAMs)
+     - run, met
    * - R10
      - At an estimated 1.3 to 1.8 W/mm2, one source point per bump on a 50 um pitch gives about 2.7% drop at the top, over a 2% share.
      - high
      - The limit is split 0.5% to the partition and 2.5% to the top, and the limits are locked so. Each bump is a 16 um pad with a source on every M9 strap of its rail under it.
      - * first partition sign-off (IR drop)
        * top sign-off (IR drop)
-     - planned
+     - partition run (0.461%), top with the bump model open
    * - R11
      - With 55% of the period outside the partition, a far-row input (north bank to ``u_sc3``, about 450 um) needs 550 to 600 ps against 518. A root gate enabled straight from ``sym_in_valid`` leaves the tree at most 275 ps.
      - medium
      - Symbol, frequency and phasor ports get 75% of the period outside. The root gate's enable comes from registers only, and the input register is clocked ahead of the root gate.
      - * flat timing in all eight placements at both corners, before and after the rebudget
-     - planned
+     - run before the rebudget (every group met), rebudget derived, after-run open
    * - R12
      - About 1,200 wires cross the spine at its middle, against about 820 usable vertical tracks beside the estimator and the AHB slave.
      - medium
      - Symbol buses run on M7 over their own column, with repeaters in the bands and channels. Channels are 10 um. The spine keeps the control, frequency and phasor wires.
      - * first top global route (overflow and congestion map)
-     - planned
+     - run, routed with no detailed-route violation
    * - R13
      - The locked cell ceilings (52,000 and 28,000) would pass netlists far above the planned size, and the 18-cycle loop bound has no locked goal.
      - high (as reported)
      - No change to the ceilings, because synthesis settings alone move the count by half. The size is held by setting ``TEST_PHASES`` to come nearest 26,000 placed cells and by our own count. The loop latency cannot be resolved at the ports, so no bench goal is locked and it is measured inside.
      - * cell count at every synthesis, recorded in ``runs/``
        * ``tests/loop_latency_tb.sv`` (``FIGURE loop_latency_cycles``)
-     - test written, cell count record planned
+     - run (``runs/test_phases.rst``, run records), test written
    * - R14
      - Two SRAMs stacked with their pins toward the edge take 56 um, more than the middle third of a 116 um edge.
      - low
      - The SRAMs are stacked across mid-height, and each pin group keeps 30 um of edge.
      - * first partition sign-off (floorplan, pin sides)
-     - planned
+     - run, met
    * - R15
      - The loop gain and its format are not defined. With about 19 cycles of effective delay, an integral gain above about 0.2 word LSB per phasor-sum LSB oscillates.
      - medium
@@ -141,6 +141,6 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - high
      - The output bank is clocked from an early tap outside the partition balancing, and outputs are budgeted from the ``core_clk`` port with insertion delay and OCV. The skew is charged to the partition-to-bank paths.
      - * top clock tree and flat timing, with the first top route
-     - rule in the physical plan, run planned
+     - built in the top's tree, checked by top sign-off slack and flat timing
 
 Architectural changes made later get the same review before they are built, and their cases are added here.

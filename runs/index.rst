@@ -3,14 +3,17 @@ Runs
 
 One row for each run that decided something. Timing is at SS with 5% OCV and 28 ps setup uncertainty, and hold at FF unless the row says otherwise. Area is the placed standard cells without taps and SRAMs, or the netlist area at synthesis (SRAMs included). Overflow is the global router's at the end of its rounds, DRC the detailed router's violation count.
 
-======================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
-run                     level      stage      WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
-======================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
-first synthesis, N = 8  partition  synthesis                                                 4,408       test_phases.rst
-placement, N = 8        partition  repair     +14.3     0         not run                    4,311       test_phases.rst
-synthesis, N = 6        partition  synthesis                                                 3,855       test_phases.rst
-placement, N = 6        partition  repair     +16.1     0         not run                    3,722       test_phases.rst
-first route, N = 6      partition  final      +1.3      0         +5.0        0         0    3,896       partition_first_route.rst
-first sign-off, N = 6   partition  sign-off   +3.5      0         +4.5        0         0    3,896       partition_first_route.rst
-first placement         top        repair     +15.0     0         +22.3 (SS)                 2,381       top_first_place.rst
-======================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
+===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
+run                          level      stage      WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
+===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
+first synthesis, N = 8       partition  synthesis                                                 4,408       test_phases.rst
+placement, N = 8             partition  repair     +14.3     0         not run                    4,311       test_phases.rst
+synthesis, N = 6             partition  synthesis                                                 3,855       test_phases.rst
+placement, N = 6             partition  repair     +16.1     0         not run                    3,722       test_phases.rst
+first route, N = 6           partition  final      +1.3      0         +5.0        0         0    3,896       partition_first_route.rst
+first sign-off               partition  sign-off   +3.5      0         +4.5        0         0    3,896       partition_first_route.rst
+sign-off pass                partition  sign-off   +3.5      0         +4.5        0         0    3,896       partition_signoff.rst
+first placement              top        repair     +15.0     0         +22.3 (SS)                 2,381       top_first_place.rst
+first route                  top        final      +18.5     0         +7.1        0         0    2,494       top routed (c5229b7)
+flat timing before rebudget  both       flat       +0.6      0         +9.6                                   flat_timing.rst
+===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
