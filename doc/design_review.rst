@@ -84,7 +84,7 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - The limit is split 0.5% to the partition and 2.5% to the top, and the limits are locked so. Each bump is a 16 um pad with a source on every M9 strap of its rail under it.
      - * first partition sign-off (IR drop)
        * top sign-off (IR drop)
-     - partition run (0.461%), top with the bump model open
+     - run, met: partition 0.461% of 0.5%, top 1.86% of 2.5% with the bump model
    * - R11
      - With 55% of the period outside the partition, a far-row input (north bank to ``u_sc3``, about 450 um) needs 550 to 600 ps against 518. A root gate enabled straight from ``sym_in_valid`` leaves the tree at most 275 ps.
      - medium
