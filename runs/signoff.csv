@@ -18,3 +18,23 @@ cpr_subcarrier,setup_slack_ns,0.003536
 cpr_subcarrier,synth_cells,25278
 cpr_subcarrier,timed_endpoints,13402
 cpr_subcarrier,wire_length_um,127362
+marfa_cpr,bench_idle_end_ns,603.752
+marfa_cpr,bench_idle_start_ns,190.082
+marfa_cpr,bench_latency_cycles,21
+marfa_cpr,bench_load_end_ns,1714.5
+marfa_cpr,bench_load_start_ns,190.082
+marfa_cpr,bench_min_subcarrier_gbaud,4.251
+marfa_cpr,bench_port_gbaud,34.006
+marfa_cpr,cell_area_um2,2342.36
+marfa_cpr,core_area_um2,91185.7
+marfa_cpr,die_area_um2,92659.9
+marfa_cpr,excepted_endpoints,1232
+marfa_cpr,exceptions,8
+marfa_cpr,hold_slack_ns,0.005228
+marfa_cpr,max_delays_ns,0.941
+marfa_cpr,period_ns,0.941
+marfa_cpr,power_mw,149.729
+marfa_cpr,setup_slack_ns,0.023832
+marfa_cpr,synth_cells,7113
+marfa_cpr,timed_endpoints,17140
+marfa_cpr,wire_length_um,685432

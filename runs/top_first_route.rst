@@ -13,7 +13,10 @@ What ran
 
 * ``make top THREADS=8``: synthesis through ``final``, the GDS merge and ``routed.png``.
 * ``signoff run signoff/marfa_cpr.toml -j 8 --out build/signoff/marfa_cpr``, three times
-  (runs A, B and C below), about 30 minutes each, with the fixes between them.
+  (runs A, B and C below), about 30 minutes each, with the fixes between them. A fourth
+  whole run with ``--record`` followed on the same DEF and GDS, with the bump feed points
+  for the drop analysis, and wrote the top's rows into ``runs/signoff.csv``.
+* ``--only power,ir`` with the bump feed points, on the layout of run C.
 * Between layouts, ``--only timing`` once, and a timing session of OpenROAD on the final
   DEF with the flow's SPEF, to read slews as sign-off computes them.
 
@@ -35,7 +38,7 @@ measured on estimated wires at SS:
 ==============================  ==============  ============  ======================
 branch                          sinks           latency (ps)  padding
 ==============================  ==============  ============  ======================
-partition clock pins, rows 0-3  8 pins          172 to 181    2 cells on rows 1, 2
+partition clock pins, rows 0-3  8 pins          172 to 181    2 cells each, rows 1, 2
 spine tap                       574 registers   403           5 cells
 input bank                      1,032           279           none
 output bank                     1,032           297           1 cell
@@ -126,22 +129,29 @@ Sign-off
 --------
 
 Run A was on the flow as it first stood, run B on the fixes that A called for, run C on
-the ``eco_drive`` stage that B called for.
+the ``eco_drive`` stage that B called for. Run C's report folder was emptied by the
+recording run that started in the same folder before it ended, so its port skew, clock
+slew and drop are those of the recording run on the same layout.
 
 ========================  ==============  ==============  ==============
 figure                    run A           run B           run C
 ========================  ==============  ==============  ==============
-setup slack, SS           +14.0 ps        +23.8 ps        RUNC_SETUP
-hold slack, FF            +8.7 ps         +5.4 ps         RUNC_HOLD
-port skew, SS             46.7 ps         36.0 ps         RUNC_SKEW
-clock slew, TT            28.1 ps         73.6 ps         RUNC_SLEW
+setup slack, SS           +14.0 ps        +23.8 ps        +23.8 ps
+hold slack, FF            +8.7 ps         +5.4 ps         +5.2 ps
+port skew, SS             46.7 ps         36.0 ps         39.1 ps
+clock slew, TT            28.1 ps         73.6 ps         39.8 ps
 slew over the limit       4 pins          17 pins         none
-IR drop                   0.898%          0.886%          RUNC_IR
-DRC, router markers       0, 0            0, 0            RUNC_DRC
-failed checks             structure,      clocks,         RUNC_FAILED
+IR drop                   0.898%          0.886%          1.862%
+DRC, router markers       0, 0            0, 0            0, 0
+failed checks             structure,      clocks,         record
                           electrical,     electrical,
                           record          record
 ========================  ==============  ==============  ==============
+
+The drop of runs A and B is fed over all 23 M9 pin shapes of each rail. That of run C
+comes from the bump model of the physical plan, 16 um pads every 50 um with a source on
+each M9 strap under a pad (90 points on VDD, 54 on VSS), and stands at 13.0 mV, 1.86%
+against the top's share of 2.5%.
 
 Run A::
 
@@ -189,22 +199,71 @@ over the limit at SS, TT or FF.
 
 Run C::
 
-RUNC_LINES
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for marfa_cpr: run once with --record, and commit it
+  SIGNOFF FAIL marfa_cpr (not signed off): 29 passed; failed: record
+
+The recording run on the same layout says SIGNOFF PASS, with 149.7 mW on the workload,
+132 mW of it in the eight partitions at the 16.5 mW of their own run. The mutants that
+run A left open were caught in runs B and C by the directed checks that came in
+meanwhile.
 
 Not checked, and open
 ---------------------
 
-* ``record`` fails until a run with ``--record`` writes the top's row into
-  ``runs/signoff.csv``.
-* The IR drop is fed over all 23 M9 pin shapes of each rail with ideal supplies. The
-  physical plan's model of 16 um bumps every 50 um is not in ``[power]`` yet, so the
-  figure is optimistic.
 * The partitions are timed by their views alone. Flat timing across both levels has not
   been run, and figures on paths through the SRAMs rest on their typical-only view and
   are estimates.
+* Sign-off times ``sym_out_*`` against the mean arrival. The 420 ps budget from the
+  ``core_clk`` port of case S4 is held by the flow alone (+31.0 ps in ``final``).
 * The clock stage still puts a delay cell in front of a leaf, and ``eco_drive`` repairs
   it. A clock stage that pads leaves with the clock buffer was tried, together with a
   wider rule for joining the bank regions. It moved the estimator's multiplier paths to
   -17.6 ps after the ECO round, so it waits for a fix of those paths in the same run.
 * The hold margin of 5 ps and the 25% routing adjustment were taken over from the
   partition and not varied.
+
+Recorded run
+------------
+
+The run with ``--record`` on the layout of run C (``signoff run signoff/marfa_cpr.toml -j 10 --record``) gives SIGNOFF PASS. Verdict lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 25 s
+  PASS  structure    7 of 7 items passed, 25 s
+  PASS  design       14 of 14 items passed, 28 s
+  PASS  equiv        6 of 6 items passed, 31 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  crossings    9 of 9 items passed, 52 s
+  PASS  placement    4 of 4 items passed, 80 s
+  PASS  parasitics   3 of 3 items passed, 190 s
+  PASS  slack        42 of 42 items passed, 208 s
+  PASS  electrical   13 of 13 items passed, 209 s
+  PASS  bench        16 of 16 items passed, 211 s
+  PASS  corners      11 of 11 items passed, 212 s
+  PASS  grid         7 of 7 items passed, 247 s
+  PASS  rtl          7 of 7 items passed, 271 s
+  PASS  macros       7 of 7 items passed, 290 s
+  PASS  coverage     3 of 3 items passed, 291 s
+  PASS  gatesim      24 of 24 items passed, 293 s
+  PASS  power        4 of 4 items passed, 323 s
+  PASS  routing      6 of 6 items passed, 347 s
+  PASS  clocks       16 of 16 items passed, 350 s
+  PASS  constrained  19 of 19 items passed, 350 s
+  PASS  exceptions   3 of 3 items passed, 350 s
+  PASS  sdc          23 of 23 items passed, 352 s
+  PASS  lvs          7 of 7 items passed, 398 s
+  PASS  ir           2 of 2 items passed, 461 s
+  PASS  mutants      2 of 2 items passed, 1066 s
+  PASS  drc          3 of 3 items passed, 1204 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS marfa_cpr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
