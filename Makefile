@@ -247,14 +247,26 @@ $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(PART_DIR)/gds.stamp flow/partitio
 	  python3 flow/partition/gds.py $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    'fakeregfile_*' $(TOP_LEFS) -- $(PART_CELL_GDS) $(PART_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1)
 
-.PHONY: top gds-top picture-top-routed
+# The top's hand-off views for chip integration, written as the partition's are: one
+# corner a session, from constraints without port drivers.
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.stamp flow/top/views.tcl $(TOP_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/views/$(TOP).lef,\
+	  for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner BUILD_DIR=$(TOP_DIR) \
+	      $(call PNR,flow/top/views.tcl,$(TOP_DIR)/views_$$corner.log) > /dev/null && \
+	    ! grep -E '$(PNR_SDC_FAULTS)' $(TOP_DIR)/views_$$corner.log || exit 1; \
+	  done)
+
+.PHONY: top gds-top views-top picture-top-routed
 gds-top: $(TOP_DIR)/gds.stamp
+
+views-top: $(TOP_DIR)/views.stamp
 
 picture-top-routed: $(TOP_DIR)/final.stamp
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture_routed.tcl \
 	  > $(TOP_DIR)/picture_routed.log 2>&1
 
-top: place-top $(TOP_DIR)/final.stamp gds-top picture-top-routed
+top: place-top $(TOP_DIR)/final.stamp gds-top views-top picture-top-routed
 	@for stage in $(TOP_STAGES) $(TOP_ROUTE_STAGES); do \
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
 	done | tee $(TOP_DIR)/timing_by_stage.txt

@@ -1,5 +1,9 @@
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without drivers (views_without_drivers), since the
+# driver of a clock port would count into every arc of the model.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # DERATES
