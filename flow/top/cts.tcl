@@ -144,10 +144,12 @@ proc sink_pins {sinks {which all}} {
 }
 
 # BALANCE
-# A pin that comes early gets a delay cell in front of it, or a clock buffer where the
-# gap is smaller than a delay cell.
+# A single pin that comes early gets a delay cell in front of it, or a clock buffer where
+# the gap is smaller than a delay cell. A group of pins on one leaf always gets a clock
+# buffer: a delay cell there would drive the whole leaf, beyond the clock slew limit, and
+# further rounds add buffers until the gap is closed.
 proc pad {pins gap name} {
-  set cell [expr {$gap > 40 ? $::clock_delay_cell : $::clock_buffer}]
+  set cell [expr {$gap > 40 && [llength $pins] == 1 ? $::clock_delay_cell : $::clock_buffer}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set touched [lmap owner [get_cells -of_objects $pins] {
     if {![[sta::sta_to_db_inst $owner] isDoNotTouch]} continue

@@ -10,8 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 # DRIVERS
 # Two kinds of driver pass the estimates of the repairs and miss the slew limit at
 # sign-off, whose timer follows the resistance of the wire to each load: a delay cell of
-# the clock balancing that drives a whole leaf, and a small driver of many loads far from
-# it. Each takes a strong cell of its kind, and only what changes is placed and routed again.
+# the clock balancing that drives more than one pin (the clock stage no longer makes one,
+# and the check stays as a guard), and a small driver of many loads far from it. Each
+# takes a strong cell of its kind, and only what changes is placed and routed again.
 proc reach {net} {
   lassign [[$net getFirstOutput] getAvgXY] found x0 y0
   set far 0
