@@ -9,6 +9,8 @@ export TMPDIR ?= /tmp
 PARTITION := cpr_subcarrier
 PART_DIR := build/$(PARTITION)
 PART_SETTINGS := flow/partition/settings.tcl
+# Library lists and stage procedures of both levels, which the settings of each level read
+FLOW_COMMON := flow/common.tcl
 PART_SDC := constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc constraints/$(PARTITION).common.sdc
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
@@ -50,7 +52,7 @@ $(PART_DIR)/sram_lib.stamp: scripts/strip_liberty_power.py $(SRAM_LIB) FORCE
 
 # SYNTHESIS
 $(PART_DIR)/synth.stamp: $(PART_DIR)/sram_lib.stamp $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-                         $(PART_SETTINGS) FORCE
+                         $(PART_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/synth.v,\
 	  rm -rf $(PART_DIR)/stages && \
 	  SYNTH_TOP=$(PARTITION) SYNTH_OUT=$(PART_DIR) SYNTH_RTL="$(PART_RTL)" SYNTH_LIBS="$(PART_LIBS)" \
@@ -76,7 +78,7 @@ endef
 
 PART_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
 PART_ROUTE_STAGES := cts cts_repair hold route_global route_detail eco final
-PART_FLOW_INPUTS := $(PART_SETTINGS) $(PART_SDC) $(PART_LIB_FILES) tools/tools.mk
+PART_FLOW_INPUTS := $(PART_SETTINGS) $(FLOW_COMMON) $(PART_SDC) $(PART_LIB_FILES) tools/tools.mk
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,floorplan,synth,$(PART_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,pdn,floorplan,$(PART_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(PART_DIR),flow/partition,scan_swap,pdn,$(PART_FLOW_INPUTS)))
@@ -189,7 +191,7 @@ TOP_RTL := $(call design_files,design.json)
 TOP_LIBS := $(filter-out $(PART_DIR)/%,$(call setting,$(TOP_SETTINGS),slow_libs,$(TOP_DIR)))
 TOP_DONT_USE := $(call setting,$(TOP_SETTINGS),dont_use_cells,$(TOP_DIR))
 
-$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/synth.v,\
 	  rm -rf $(TOP_DIR)/stages && \
 	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_DIR) SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_LIBS)" \
@@ -203,7 +205,7 @@ synth-top: $(TOP_DIR)/synth.stamp
 
 # TOP LAYOUT
 TOP_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
-TOP_FLOW_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) tools/tools.mk
+TOP_FLOW_INPUTS := $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_SDC) tools/tools.mk
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS) $(PART_DIR)/views.stamp))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,pdn,floorplan,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_swap,pdn,$(TOP_FLOW_INPUTS)))

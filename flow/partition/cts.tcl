@@ -37,14 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-set_wire_rc -clock -layer $clock_wire_layer
-set tree_tool_options {}
-if {[info exists ::env(TOOL_HOOKS)]} {
-  source $::env(TOOL_HOOKS)/tree_options.tcl
-}
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_buffer $clock_buffer \
-  {*}$tree_tool_options
-set ::clock_tree_built 1
+build_clock_tree
 
 # SRAM CLOCK BUFFERS
 # A leaf is a net of the tree below the SRAMs' own clock net that drives registers.
@@ -154,7 +147,7 @@ check_placement -verbose
 # TIMING
 # The port budgets are read again against the mean arrival of the tree.
 estimate_parasitics -placement
-read_sdc $sdc_file
+read_constraints
 report_clock_latency
 report_clock_skew
 report_worst_slack -max

@@ -7,7 +7,7 @@ set_dont_use $tree_dont_use_cells
 # The constraints are read again once the wires are estimated, so that every port delay
 # counts from the mean clock arrival of the built tree.
 estimate_parasitics -placement
-read_sdc $sdc_file
+read_constraints
 
 # ELECTRICAL REPAIR
 repair_design
@@ -16,17 +16,14 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # LEGALIZE
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 
 # TIMING
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
-  > $build_dir/cts_repair.paths.txt
+report_paths cts_repair
 
 # SAVE
 write_db $build_dir/cts_repair.odb

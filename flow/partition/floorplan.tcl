@@ -1,17 +1,7 @@
 source flow/partition/settings.tcl
 
 # READ
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_verilog $build_dir/synth.v
-link_design -hier $design
-read_sdc $sdc_file
-source $rc_file
+read_netlist [concat $cell_lefs $macro_lefs]
 
 # CORE SIZE
 # Flops are counted as the scan flops that replace them after the floorplan.

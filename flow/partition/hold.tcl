@@ -3,28 +3,23 @@ set ::clock_tree_built 1
 open_stage $build_dir/cts_repair.odb {slow fast}
 set_dont_use $tree_dont_use_cells
 estimate_parasitics -placement
-read_sdc $sdc_file
+read_constraints
 
 # HOLD REPAIR
 # Hold is repaired at both corners together, so that the hold buffers are chosen with
 # setup at the slow one in view. The margin covers what flat timing across the top loses
 # against the block alone.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # LEGALIZE
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 
 # TIMING
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+report_slack_summary
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/hold.paths.txt
 
 # SAVE

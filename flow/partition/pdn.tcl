@@ -9,14 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails under the rows, M5 straps down to them, M6 straps as the block pins.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 {*}$m5_strap
-add_pdn_stripe -grid core -layer M6 {*}$m6_strap
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+core_grid M6
 
 # SRAM GRID
 # The SRAM rails run on M4, so M5 straps cross them at a finer pitch than the core straps.

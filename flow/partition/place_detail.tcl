@@ -16,6 +16,4 @@ report_worst_slack -max
 report_tns
 
 # SAVE
-write_db $build_dir/place_detail.odb
-write_def $build_dir/place_detail.def
-write_verilog $build_dir/place_detail.v
+write_placed place_detail

@@ -14,9 +14,7 @@ repair_design
 repair_timing -setup
 
 # LEGALIZE
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -24,9 +22,7 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/repair.paths.txt
+report_paths repair
 
 # SAVE
-write_db $build_dir/repair.odb
-write_def $build_dir/repair.def
-write_verilog $build_dir/repair.v
+write_placed repair

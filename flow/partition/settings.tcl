@@ -1,3 +1,5 @@
+source flow/common.tcl
+
 # DESIGN
 set design cpr_subcarrier
 set sdc_file constraints/cpr_subcarrier.func.sdc
@@ -11,14 +13,7 @@ set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
 # Libraries by corner, each ending with the run-time copy of the SRAM's typical view
 # without its power groups
 foreach {corner tag} {slow SS typical TT fast FF} {
-  set ${corner}_libs {}
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
-    }
-  }
-  lappend ${corner}_libs $build_dir/fakeregfile_64x64.lib
+  set ${corner}_libs [concat [kit_libraries $tag] [list $build_dir/fakeregfile_64x64.lib]]
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 set site asap7sc7p5t
@@ -78,29 +73,10 @@ set rcx_rules $platform/rcx_patterns.rules
 set setup_margin 10           ;# room for the hold buffers and the routes to come
 set hold_margin 5             ;# kept inside the block for flat timing at the top
 set eco_setup_margin 2        ;# for the rerouted wires
+set hold_cells {}             ;# none set aside for hold repair alone
+set open_hooks {}
+set open_steps {}
 
-# Opens the database of an earlier stage with the views and constraints that timing needs,
-# at one corner or several. Behind the tree (::clock_tree_built) clocks are propagated and
-# clock wires are estimated on their own layer.
-proc open_stage {odb {corners slow}} {
-  if {[llength $corners] > 1} {
-    define_corners {*}$corners
-  }
-  foreach corner $corners {
-    foreach lib [set ::${corner}_libs] {
-      if {[llength $corners] > 1} {
-        read_liberty -corner $corner $lib
-      } else {
-        read_liberty $lib
-      }
-    }
-  }
-  read_db $odb
+proc read_constraints {} {
   read_sdc $::sdc_file
-  source $::rc_file
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  if {[info exists ::clock_tree_built]} {
-    set_propagated_clock [all_clocks]
-    set_wire_rc -clock -layer $::clock_wire_layer
-  }
 }

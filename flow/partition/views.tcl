@@ -7,27 +7,8 @@ set ::clock_tree_built 1
 # clock-to-output at every corner.
 set corner $::env(VIEW_CORNER)
 open_stage $build_dir/final.odb $corner
-set views $build_dir/views
-file mkdir $views
 
-# PARASITICS
-# The constraints are read again on the extracted wires, so that the port delays count
-# from the mean arrival of the routed tree.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
-read_sdc $sdc_file
-
-# TIMING MODEL
-report_worst_slack -max
-report_worst_slack -min
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# VIEWS
 # The abstract blocks M1 to M6 over the whole outline, so the top routes over the
 # partitions on M7 alone.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_verilog -remove_cells $fill_cells $views/$design.v
-  file copy -force $build_dir/final.sdc $views/$design.sdc
-}
+write_views $corner

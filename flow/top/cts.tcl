@@ -100,14 +100,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set_wire_rc -clock -layer $clock_wire_layer
-set tree_tool_options {}
-if {[info exists ::env(TOOL_HOOKS)]} {
-  source $::env(TOOL_HOOKS)/tree_options.tcl
-}
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_buffer $clock_buffer -sink_clustering_size $clock_leaf_fanout {*}$tree_tool_options
-set ::clock_tree_built 1
+build_clock_tree -clk_nets $tree_nets -sink_clustering_size $clock_leaf_fanout
 set_propagated_clock [all_clocks]
 
 # ARRIVALS
@@ -271,9 +264,7 @@ puts [format "banks: input %.1f ps, output %.1f ps at %d registers each, %d dela
 
 # LEGALIZE
 join_bank_regions
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 
 # TIMING
 # The port budgets are read again against the mean arrival of the tree.

@@ -19,9 +19,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # LEGALIZE
 join_bank_regions
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 
 # TIMING
 estimate_parasitics -placement
@@ -29,8 +27,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
-  > $build_dir/cts_repair.paths.txt
+report_paths cts_repair
 
 # SAVE
 write_db $build_dir/cts_repair.odb

@@ -47,32 +47,18 @@ dict for {name cell} $swaps {
 
 # HOLD
 # The stronger clock cells bring their leaves a little earlier.
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 
 # LEGALIZE AND ROUTE
 join_bank_regions
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 global_route -end_incremental
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \
-  -output_drc $build_dir/eco_drive.drc.rpt -verbose 1
+route_details eco_drive
 
 # SAVE
 write_db $build_dir/eco_drive.odb
 
 # TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_drive.spef
-read_spef $build_dir/eco_drive.spef
-read_constraints
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+extract_timing eco_drive
+report_corners
+report_slack_summary

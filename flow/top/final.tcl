@@ -31,23 +31,14 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
 # TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-read_constraints
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
-}
+extract_timing final
+report_corners
 set path [find_timing_paths -path_delay max -scenes slow -to [get_ports {sym_out_valid_* sym_out_data_*}]]
 puts [format "output budget from the core_clk port: worst slack %.1f at %s" [get_property $path slack] \
   [get_full_name [get_property $path endpoint]]]
 report_clock_skew
 report_clock_latency
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+report_slack_summary
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 \
   > $build_dir/final.paths.txt
 report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} -digits 1 \

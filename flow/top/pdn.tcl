@@ -11,17 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top's own rows get the partition's grid (M1 and M2 rails, M5 and M6 straps). M7
 # straps run north to south over the whole die and M8 and M9 form the mesh above it;
 # M9 holds the supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 {*}$m5_strap
-add_pdn_stripe -grid core -layer M6 {*}$m6_strap
-add_pdn_stripe -grid core -layer M7 {*}$m7_strap
-add_pdn_stripe -grid core -layer M8 {*}$m8_strap
-add_pdn_stripe -grid core -layer M9 {*}$m9_strap
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+core_grid M9 [list M7 $m7_strap M8 $m8_strap M9 $m9_strap]
 # The default via arrays above M6 break the cut spacing of the kit.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}

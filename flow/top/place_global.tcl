@@ -9,7 +9,7 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build_dir/place_global.paths.txt
+report_paths place_global
 
 # SAVE
 write_db $build_dir/place_global.odb

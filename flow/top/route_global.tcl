@@ -14,28 +14,17 @@ estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 join_bank_regions
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-check_placement -verbose
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/route_global.congestion.rpt
 
 # TIMING
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
-}
+report_corners
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
-  > $build_dir/route_global.paths.txt
+report_slack_summary
+report_paths route_global
 
 # SAVE
 write_db $build_dir/route_global.odb

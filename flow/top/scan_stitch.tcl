@@ -25,18 +25,6 @@ foreach inst [$block getInsts] {
 # path must be. Each band of flops is divided among the chains west to east, or north
 # to south in the spine, and each part snakes east and west through an even number of
 # strips. The hclk flops form one chain of their own, so no chain mixes clocks.
-proc serpentine {flops strip_height} {
-  set flops [lsort -real -decreasing -index 2 $flops]
-  set span [expr {[lindex $flops 0 2] - [lindex $flops end 2]}]
-  set strips [expr {max(2, 2 * round($span / $strip_height / 2))}]
-  set size [expr {int(ceil([llength $flops] / double($strips)))}]
-  set order {}
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set part [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    lappend order {*}[lsort -real [expr {$strip % 2 ? "-decreasing" : "-increasing"}] -index 1 $part]
-  }
-  lmap flop $order { lindex $flop 0 }
-}
 proc share {flops count sort} {
   set flops [lsort -real {*}$sort $flops]
   set size [expr {int(ceil([llength $flops] / double($count)))}]
@@ -77,59 +65,13 @@ dict for {j chain} $chains {
 }
 
 # STITCH
-# The RTL ties scan_out low; the tie and its buffers go once the chain end drives the port.
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
 dict for {j chain} $chains {
-  set net [[$block findBTerm "scan_in\[$j\]"] getNet]
-  foreach inst $chain {
-    [$inst findITerm SI] connect $net
-    set net [output_net $inst]
-  }
-  set port [$block findBTerm "scan_out\[$j\]"]
-  set old_net [$port getNet]
-  $port disconnect
-  $port connect $net
-  set loose [list $old_net]
-  while {[llength $loose]} {
-    set loose_net [lindex $loose 0]
-    set loose [lrange $loose 1 end]
-    if {[llength [$loose_net getBTerms]]} continue
-    set loads [lmap iterm [$loose_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    if {[llength $loads]} continue
-    foreach iterm [$loose_net getITerms] {
-      set driver [$iterm getInst]
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend loose [$input getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $loose_net
-  }
-  puts "scan chain $j: [llength $chain] flops"
+  stitch_chain $j $chain
 }
 
 # CHECKS
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-if {[string trim $unconstrained] ne ""} {
-  error "unconstrained endpoints:\n$unconstrained"
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
-    }
-  }
-}
+check_constrained
+check_supply_pins
 
 # TIMING
 estimate_parasitics -placement
@@ -137,6 +79,4 @@ report_worst_slack -max
 report_tns
 
 # SAVE
-write_db $build_dir/scan_stitch.odb
-write_def $build_dir/scan_stitch.def
-write_verilog $build_dir/scan_stitch.v
+write_placed scan_stitch

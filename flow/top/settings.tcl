@@ -1,3 +1,5 @@
+source flow/common.tcl
+
 # DESIGN
 set design marfa_cpr
 set partition cpr_subcarrier
@@ -12,14 +14,7 @@ set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_
 # Libraries by corner, each ending with the partition's timing view of that corner
 set partition_lef $partition_dir/views/$partition.lef
 foreach {corner tag} {slow SS typical TT fast FF} {
-  set ${corner}_libs {}
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
-    }
-  }
-  lappend ${corner}_libs $partition_dir/views/${partition}_$corner.lib
+  set ${corner}_libs [concat [kit_libraries $tag] [list $partition_dir/views/${partition}_$corner.lib]]
 }
 # Clock inverters stay out of data paths, where the floorplan check cannot follow a scan chain through them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* CKINV*}
@@ -95,35 +90,9 @@ set slew_margin 20            ;# percent of each slew limit kept in hand
 set output_budget 420         ;# outside share of sym_out_*, counted from the core_clk port
 set max_wire_length 150       ;# longest wire without a repeater, um
 
-# Opens the database of an earlier stage with the views and constraints that timing needs,
-# at one corner or several. Behind the tree (::clock_tree_built) clocks are propagated and
-# clock wires are estimated on their own layer.
-proc open_stage {odb {corners slow}} {
-  if {[llength $corners] > 1} {
-    define_corners {*}$corners
-  }
-  foreach corner $corners {
-    foreach lib [set ::${corner}_libs] {
-      if {[llength $corners] > 1} {
-        read_liberty -corner $corner $lib
-      } else {
-        read_liberty $lib
-      }
-    }
-  }
-  read_db $odb
-  if {[info exists ::env(TOOL_HOOKS)]} {
-    source $::env(TOOL_HOOKS)/repair_options.tcl
-  }
-  read_constraints
-  source $::rc_file
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  if {[info exists ::clock_tree_built]} {
-    set_propagated_clock [all_clocks]
-    set_wire_rc -clock -layer $::clock_wire_layer
-  }
-  keep_bus_layers
-}
+# The repair options are read with the database, and the bus layers are set once it is open.
+set open_hooks {repair_options}
+set open_steps {keep_bus_layers}
 
 # Reads the constraints, which count every port from the mean clock arrival as sign-off
 # does. The output bank is clocked from an early tap, outside the balancing of the
