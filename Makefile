@@ -342,10 +342,10 @@ own-tests:
 
 # OWN SIGN-OFF CHECKS
 # Each check prints one PASS or FAIL line with its figure, and each -bad target fails if
-# its check passes a broken input. Add top to CHECK_LEVELS once the top has a final netlist.
+# its check passes a broken input. Scan and SLVT are checked at both levels.
 .PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad
 CHECK_DIR := build/checks
-CHECK_LEVELS ?= partition
+CHECK_LEVELS ?= partition top
 level_netlists = $(if $(filter top,$(1)),$(TOP_DIR)/final.v $(PART_DIR)/final.v,$(PART_DIR)/final.v)
 level_top = $(if $(filter top,$(1)),$(TOP),$(PARTITION))
 level_design = $(if $(filter top,$(1)),design.json,designs/$(PARTITION).json)

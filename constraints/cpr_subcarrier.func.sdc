@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] cpr_subcarrier.common.sdc]
 # SCAN
 # The chains are only used in shift mode, but their ports keep the functional budget
 # here so that no endpoint of this mode is left unconstrained.
-set_input_delay {*}$outside -max 706 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 455 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 706 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 615 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -11,7 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] cpr_subcarrier.common.sdc]
 
 # SCAN
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 3360 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 3525 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
