@@ -71,7 +71,9 @@ Delays are in ps and are maximum input delays for inputs and maximum output dela
 * Frequency, phasor and configuration bind in the rows farthest from the estimator (rows 0 and 3), at 448 to 491 ps.
 * The scan ports need about 3.3 to 3.5 ns in ``shift``, because the top's own 3.0 ns comes before the wire from the west edge to each partition. The inside keeps more than 6 ns.
 
-Under the new set, every group gains inside room except the symbol outputs. ``sym_out_valid`` must leave the partition within 176 ps of its mean clock arrival, where the present layout needs 181 ps, so the rebuilt partition has about 5 ps to find on that one path (``u_activity.valid_stage[18]`` to the pin). If it cannot, the path must be mended at the top, where the bank's gate enable is checked.
+Under the new set, every group gains inside room except the symbol outputs. ``sym_out_valid`` must leave the partition within 176 ps of its mean clock arrival, where the layout before the rebudget needed 181 ps. The partition rebuilt on the new set meets it alone with +26.6 ps (``runs/rebudget_signoff.rst``).
+
+The rebuilt partition also carries 30 fF on every output, where the first set had 4 fF. The routed top hangs 2 to 28 fF of wire on each partition output (median 14 fF on ``sym_out_data``), and with 4 fF the partition sized its output buffers for no wire. Flat timing then counted the slow edge of a ``BUFx2`` into 23 fF as outside delay, 36 ps over the new ``sym_out_data`` budget in ``u_sc0``. The budgets themselves did not change.
 
 Early side
 ----------
@@ -93,9 +95,12 @@ The other groups have 44 ps or more. Raising their minimum would let the partiti
 Worst slack by placement
 ========================
 
-This is the worst slack of each port group in each placement, on paths through the partition's pins of that group from either side, with the first budgets. The figures after the rebudget come from the same run once the partition has been rebuilt on the new set.
+This is the worst slack of each port group in each placement, on paths through the partition's pins of that group from either side.
 
-Setup at SS, ``func``, in ps:
+Before the rebudget
+-------------------
+
+With the first budgets, from the run of ``runs/flat_timing.rst``. Setup at SS, ``func``, in ps:
 
 =================  =======  =======  =======  =======  =======  =======  =======  =======
 group              u_sc0    u_sc1    u_sc2    u_sc3    u_sc4    u_sc5    u_sc6    u_sc7
@@ -142,4 +147,97 @@ scan in, hold at FF    24.0    25.9    92.0    121.3   24.9    33.0    91.7    1
 scan out, hold at FF   213.0   199.7   144.0   166.8   242.4   208.5   155.6   170.6
 =====================  ======  ======  ======  ======  ======  ======  ======  ======
 
-The tables for hold at SS and setup at FF, and for the functional groups in ``shift``, are in the run's table files. No port path passes through the SRAM, so these figures do not rest on its typical-only view.
+The tables for hold at SS and setup at FF, and for the functional groups in ``shift``, are in the run's table files (``build/flat``). No port path passes through the SRAM, so these figures do not rest on its typical-only view.
+
+After the rebudget
+------------------
+
+With the new budgets, on the rebuilt partition and top, from ``make flat-timing`` in ``runs/rebudget_signoff.rst``. Every group meets in every placement at both corners and in both modes. Setup at SS, ``func``, in ps:
+
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+group              u_sc0    u_sc1    u_sc2    u_sc3    u_sc4    u_sc5    u_sc6    u_sc7
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+symbols in valid   561.7    392.4    364.3    206.0    620.8    460.9    312.9    201.6
+symbols in data    441.2    359.3    200.8    103.4    564.7    394.4    188.1    77.7
+symbols out valid  33.8     164.5    301.3    499.7    82.9     219.1    319.7    478.6
+symbols out data   67.6     226.6    374.8    612.7    106.6    237.9    365.8    584.8
+frequency          234.7    353.7    387.4    292.3    235.6    351.0    387.5    291.8
+phasor             428.6    454.6    452.9    365.3    371.4    445.1    452.2    353.3
+configuration      262.6    489.9    446.9    225.8    350.1    501.1    483.2    345.3
+status             442.0    541.2    572.6    431.9    489.4    547.7    572.7    488.4
+reset              285.8    385.7    414.2    317.9    283.5    386.0    414.7    316.7
+scan in            389.2    332.5    225.5    138.4    423.9    407.2    292.1    215.3
+scan out           110.0    203.9    338.2    305.5    208.2    235.4    323.1    341.7
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+
+Hold at FF, ``func``, in ps:
+
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+group              u_sc0    u_sc1    u_sc2    u_sc3    u_sc4    u_sc5    u_sc6    u_sc7
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+symbols in valid   54.6     139.0    158.8    231.6    24.2     107.4    181.5    233.2
+symbols in data    41.6     107.7    154.3    189.3    20.4     88.8     145.5    212.8
+symbols out valid  315.5    252.1    179.4    87.5     302.6    222.6    171.2    100.6
+symbols out data   253.1    198.4    131.2    63.2     240.6    195.9    143.9    72.0
+frequency          149.3    109.7    92.3     138.6    149.3    110.2    93.2     138.5
+phasor             86.8     51.4     50.8     71.4     90.9     54.2     53.0     86.0
+configuration      126.4    62.0     84.3     130.8    107.5    64.8     78.6     121.9
+status             100.8    47.1     55.9     113.0    92.9     56.0     53.3     80.8
+reset              164.8    127.8    116.2    155.0    166.9    127.6    115.8    156.1
+scan in            32.7     43.7     107.8    100.8    29.1     29.5     77.0     116.7
+scan out           224.6    168.2    130.2    135.1    205.6    169.3    122.1    137.3
+=================  =======  =======  =======  =======  =======  =======  =======  =======
+
+Scan in ``shift``, in ps:
+
+=====================  =======  =======  =======  =======  =======  =======  =======  =======
+group                  u_sc0    u_sc1    u_sc2    u_sc3    u_sc4    u_sc5    u_sc6    u_sc7
+=====================  =======  =======  =======  =======  =======  =======  =======  =======
+scan in, setup at SS   6542.2   6485.5   6378.5   6291.4   6576.9   6560.2   6445.1   6368.3
+scan out, setup at SS  6263.0   6356.9   6491.2   6458.5   6361.2   6388.4   6476.1   6494.7
+scan in, hold at FF    32.7     43.7     107.8    100.8    29.1     29.5     77.0     116.7
+scan out, hold at FF   224.6    168.2    130.2    135.1    205.6    169.3    122.1    137.3
+=====================  =======  =======  =======  =======  =======  =======  =======  =======
+
+The worst figures over all placements are +33.8 ps of setup at SS (``sym_out_valid`` of ``u_sc0``) and +20.4 ps of hold at FF (``sym_in_data`` of ``u_sc4``).
+
+Outside delay after the rebudget
+--------------------------------
+
+The same run gives the outside delay of every pin again. Against the new set, the top keeps within the late budget of every functional group except the scan inputs, and within the minimum of 0 ps on all but five groups:
+
+=================  ======  ===========================  ======
+group              budget  worst late outside           room
+=================  ======  ===========================  ======
+symbols in valid   475     454.4 (``u_sc7``, SS)        +20.6
+symbols in data    585     569.5 (``u_sc7``, SS)        +15.5
+symbols out valid  765     757.9 (``u_sc0``, SS)        +7.1
+symbols out data   680     646.0 (``u_sc0``, SS)        +34.0
+frequency          510     426.7 (``u_sc0``, SS)        +83.3
+phasor             525     357.6 (``u_sc7``, SS)        +167.4
+configuration      480     441.4 (``u_sc3``, SS)        +38.6
+status             295     221.4 (``u_sc3``, SS)        +73.6
+reset              410     368.8 (``u_sc4``, SS)        +41.2
+scan in, func      455     503.0 (``u_sc3``, SS)        -48.0
+scan out, func     615     566.1 (``u_sc0``, SS)        +48.9
+scan in, shift     3360    3409.0 (``u_sc3``, SS)       -49.0
+scan out, shift    3525    3472.1 (``u_sc0``, SS)       +52.9
+=================  ======  ===========================  ======
+
+=================  ======  ===========================
+group              budget  worst early outside
+=================  ======  ===========================
+status             0       -78.2 (``u_sc2``, SS)
+phasor             0       -39.5 (``u_sc2``, SS)
+symbols in data    0       -18.0 (``u_sc4``, FF)
+symbols in valid   0       -13.0 (``u_sc4``, FF)
+scan in            0       -10.5 (``u_sc4``, FF)
+=================  ======  ===========================
+
+In these cases the partition's own slack covers what the top takes beyond the budget, which is why flat timing still meets. They are open (``signoff/pending``, ``partition_budget_overrun``), since the partition may use its whole budget after a later change:
+
+* The scan inputs of ``u_sc3`` take about 80 ps more than before the rebudget. In both modes the route from the west edge to the far row has hundreds of ps of slack at the top, so nothing in the top's flow keeps it short.
+* On the outputs (``phasor_*`` and ``status_estimate``), part of the early shift comes from the load, by reasoning, since it was not measured apart. The partition alone is timed with 30 fF on every output at both corners, where the top hangs 4 to 16 fF on these pins, so alone their edges come later than in flat timing and the early outside delay reads lower than the top's own share. A build with 2 fF for hold and 30 fF for setup was tried and not kept (``runs/rebudget_signoff.rst``).
+* On the inputs (``sym_in_*`` and ``scan_in`` of ``u_sc4`` at FF), the input bank launches from the early tap next to the nearest row, and the partition's own clock latency in its slow view moved from 233 to 226 ps in the rebuild. The early side had no margin, since every group was positive before the rebudget (smallest +6.5 ps).
+
+The top's flow times the partitions through their timing views and not against these budgets. A view that carries the budgets in place of the partition's own timing would let the top's repair keep to them.

@@ -84,19 +84,19 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - The limit is split 0.5% to the partition and 2.5% to the top, and the limits are locked so. Each bump is a 16 um pad with a source on every M9 strap of its rail under it.
      - * first partition sign-off (IR drop)
        * top sign-off (IR drop)
-     - run, met: partition 0.461% of 0.5%, top 1.86% of 2.5% with the bump model
+     - run, met: partition 0.411% of 0.5%, top 1.73% of 2.5% with the bump model (``runs/rebudget_signoff.rst``)
    * - R11
      - With 55% of the period outside the partition, a far-row input (north bank to ``u_sc3``, about 450 um) needs 550 to 600 ps against 518. A root gate enabled straight from ``sym_in_valid`` leaves the tree at most 275 ps.
      - medium
      - Symbol, frequency and phasor ports get 75% of the period outside. The root gate's enable comes from registers only, and the input register is clocked ahead of the root gate.
      - * flat timing in all eight placements at both corners, before and after the rebudget
-     - run before the rebudget (every group met), rebudget derived, after-run open
+     - run before and after the rebudget, every group met in all eight placements; the top exceeds the new budgets on six groups, which the partition's own slack covers (pending: ``partition_budget_overrun``)
    * - R12
      - About 1,200 wires cross the spine at its middle, against about 820 usable vertical tracks beside the estimator and the AHB slave.
      - medium
      - Symbol buses run on M7 over their own column, with repeaters in the bands and channels. Channels are 10 um. The spine keeps the control, frequency and phasor wires.
      - * first top global route (overflow and congestion map)
-     - run, routed with no detailed-route violation
+     - run, routed with no detailed-route violation; global routing still ends over capacity in the middle channel, and one trial build detoured there (``runs/rebudget_signoff.rst``)
    * - R13
      - The locked cell ceilings (52,000 and 28,000) would pass netlists far above the planned size, and the 18-cycle loop bound has no locked goal.
      - high (as reported)

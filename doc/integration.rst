@@ -94,18 +94,20 @@ The block has 70 chains of at most 700 flops, and no chain mixes clocks.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout.
+``make`` builds these views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition.
 
-=====================  ======================================================================
-view                   content
-=====================  ======================================================================
-GDS                    the merged layout of the top, with the partitions inside
-LEF                    the block abstract with signal and supply pins (VDD, VSS)
-Liberty                one for each corner: SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
-netlist                the final gate-level Verilog of the top and the partition
-SPEF                   extracted parasitics of the top and of the partition
-SDC                    one for each mode: ``func`` and ``shift``
-=====================  ======================================================================
+=====================  ======================================  ======================================================================
+view                   file                                    content
+=====================  ======================================  ======================================================================
+GDS                    ``build/marfa_cpr/final.gds``           the merged layout of the top, with the partitions inside
+LEF                    ``marfa_cpr.lef``                       the block abstract with signal pins and the supply pins (VDD, VSS) on the M9 straps
+Liberty                ``marfa_cpr_<corner>.lib``              one for each corner: slow (SS 0.63 V 100 C), typical (TT 0.7 V 25 C), fast (FF 0.77 V 0 C)
+netlist                ``marfa_cpr.v``                         the final gate-level Verilog of the top; the partition's is ``cpr_subcarrier.v``
+SPEF                   ``marfa_cpr_<corner>.spef``             extracted parasitics of the top for each corner, and of the partition likewise
+SDC                    ``marfa_cpr.sdc``                       the final constraints of the ``func`` mode; ``constraints/`` holds both modes
+=====================  ======================================  ======================================================================
+
+Each Liberty view is written in a session with only its own corner loaded, from constraints without port drivers, so that a driver on a clock port is not counted into every arc. The models leave out the path exceptions that end on a clock (the bounds on the crossings between ``hclk`` and ``core_clk``), so they can be a little tighter than the block.
 
 Timing inside each partition rests on the SRAM's typical-only view, derated by 10% at every corner, so slack figures on SRAM paths are estimates.
 

@@ -74,7 +74,7 @@ scan in, shift     3000        3329.8 (``u_sc3``)        3360
 scan out, shift    3000        3490.3 (``u_sc0``)        3525
 =================  ==========  ========================  =========
 
-The minimum delays stay at 0 ps, since the smallest early outside delay is +6.5 ps (``scan_in`` of ``u_sc4`` at FF). The new set was not yet put into the partition's constraints, so the flat run after the rebudget is still to come.
+The minimum delays stay at 0 ps, since the smallest early outside delay is +6.5 ps (``scan_in`` of ``u_sc4`` at FF). The flat run after the rebudget, on both levels rebuilt with the new set, is recorded in ``runs/rebudget_signoff.rst``, and its tables are in ``doc/budgets.rst``.
 
 First try
 ---------
@@ -101,8 +101,7 @@ The first has the core clock cut to 600 ps, the second a top parasitics file cut
 Not checked
 -----------
 
-* The top's final netlist and its own parasitics files were not read, because its ``final`` stage had not finished. Once it has, ``make flat-timing`` takes them.
-* Flat timing after the rebudget, which needs the partition rebuilt on the new budgets.
+* In this run the top's final netlist and its own parasitics files were not read, because its ``final`` stage had not finished. The run after the rebudget read them.
 * One extraction serves both corners at each level, as in the partition's views.
 * The partition alone picks its reference register per session, at one corner. Its own flow picked it with both corners loaded (``u_freq_derotator.cosine_p2[11]``), so the two can differ by a register.
 * Internal paths through the SRAMs rest on their typical-only view and are estimates. No port path passes through them.

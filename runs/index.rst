@@ -14,6 +14,11 @@ first route, N = 6           partition  final      +1.3      0         +5.0     
 first sign-off               partition  sign-off   +3.5      0         +4.5        0         0    3,896       partition_first_route.rst
 sign-off pass                partition  sign-off   +3.5      0         +4.5        0         0    3,896       partition_signoff.rst
 first placement              top        repair     +15.0     0         +22.3 (SS)                 2,381       top_first_place.rst
-first route                  top        final      +18.5     0         +7.1        0         0    2,494       top routed (c5229b7)
+first route                  top        final      +18.5     0         +7.1        1,339     0    2,494       top routed (c5229b7)
 flat timing before rebudget  both       flat       +0.6      0         +9.6                                   flat_timing.rst
+rebudget, route              partition  final      +26.2     0         +8.3        1         0    3,799       rebudget_signoff.rst
+rebudget, sign-off           partition  sign-off   +29.9     0         +8.2        1         0    3,799       rebudget_signoff.rst
+rebudget, route              top        final      +8.7      0         +6.6        1,715     0    2,341       rebudget_signoff.rst
+rebudget, sign-off           top        sign-off   +4.0      0         +6.3        1,715     0    2,341       rebudget_signoff.rst
+flat timing after rebudget   both       flat       +8.7      0         +6.6                                   rebudget_signoff.rst
 ===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================

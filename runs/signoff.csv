@@ -6,18 +6,18 @@ cpr_subcarrier,bench_load_end_ns,1714.5
 cpr_subcarrier,bench_load_start_ns,190.082
 cpr_subcarrier,bench_min_subcarrier_gbaud,4.251
 cpr_subcarrier,bench_port_gbaud,34.006
-cpr_subcarrier,cell_area_um2,3896.29
-cpr_subcarrier,core_area_um2,7928.37
-cpr_subcarrier,die_area_um2,8325.65
+cpr_subcarrier,cell_area_um2,3799.11
+cpr_subcarrier,core_area_um2,7742.99
+cpr_subcarrier,die_area_um2,8135.6
 cpr_subcarrier,excepted_endpoints,0
 cpr_subcarrier,exceptions,2
-cpr_subcarrier,hold_slack_ns,0.004532
+cpr_subcarrier,hold_slack_ns,0.00819
 cpr_subcarrier,period_ns,0.941
-cpr_subcarrier,power_mw,16.5342
-cpr_subcarrier,setup_slack_ns,0.003536
-cpr_subcarrier,synth_cells,25278
+cpr_subcarrier,power_mw,16.7247
+cpr_subcarrier,setup_slack_ns,0.029882
+cpr_subcarrier,synth_cells,24237
 cpr_subcarrier,timed_endpoints,13402
-cpr_subcarrier,wire_length_um,127362
+cpr_subcarrier,wire_length_um,124992
 marfa_cpr,bench_idle_end_ns,603.752
 marfa_cpr,bench_idle_start_ns,190.082
 marfa_cpr,bench_latency_cycles,21
@@ -25,16 +25,16 @@ marfa_cpr,bench_load_end_ns,1714.5
 marfa_cpr,bench_load_start_ns,190.082
 marfa_cpr,bench_min_subcarrier_gbaud,4.251
 marfa_cpr,bench_port_gbaud,34.006
-marfa_cpr,cell_area_um2,2342.36
-marfa_cpr,core_area_um2,91185.7
-marfa_cpr,die_area_um2,92659.9
+marfa_cpr,cell_area_um2,2340.45
+marfa_cpr,core_area_um2,89398.4
+marfa_cpr,die_area_um2,90857.5
 marfa_cpr,excepted_endpoints,1232
 marfa_cpr,exceptions,8
-marfa_cpr,hold_slack_ns,0.005228
+marfa_cpr,hold_slack_ns,0.006275
 marfa_cpr,max_delays_ns,0.941
 marfa_cpr,period_ns,0.941
-marfa_cpr,power_mw,149.729
-marfa_cpr,setup_slack_ns,0.023832
+marfa_cpr,power_mw,151.528
+marfa_cpr,setup_slack_ns,0.003976
 marfa_cpr,synth_cells,7113
 marfa_cpr,timed_endpoints,17140
-marfa_cpr,wire_length_um,685432
+marfa_cpr,wire_length_um,684502
