@@ -118,14 +118,14 @@ We take the top of the power density estimate, 1.8 W/mm2, which at 0.7 V is 2.6 
 
 That is about 1.1 mV, a third of the partition's 3.5 mV, before the SRAMs' own higher density, which is an estimate on the 1.2 mW figure.
 
-At the top, about 280 mA at 0.7 V over 40 pads is 7 mA a pad. For uniform load fed from a disc of radius a inside a cell of radius b, the spreading drop scales with ln(b/a) - 1/2. A 50 um cell is a disc of 28 um and a 16 um pad one of 9 um, so the pad model gives 0.64 against 2.8 for a source of about 1 um on a single strap. If the 2.7% that a single source per bump gave (design review, R10) were all spreading, it would fall to about 0.6%, which leaves the rest of the 2.5% for the M7 straps and the V6 to V8 stacks into the partitions. Both levels are *to be measured* at sign-off.
+At the top, about 280 mA at 0.7 V over 40 pads is 7 mA a pad. For uniform load fed from a disc of radius a inside a cell of radius b, the spreading drop scales with ln(b/a) - 1/2. A 50 um cell is a disc of 28 um and a 16 um pad one of 9 um, so the pad model gives 0.64 against 2.8 for a source of about 1 um on a single strap. If the 2.7% that a single source per bump gave (design review, R10) were all spreading, it would fall to about 0.6%, which leaves the rest of the 2.5% for the M7 straps and the V6 to V8 stacks into the partitions. Sign-off measured 0.411% in the partition and 1.73% at the top with this bump model (``runs/rebudget_signoff.rst``).
 
 Clock tree and gating
 =====================
 
 ``core_clk`` enters at the middle west channel. The top trunk runs along the spine from its middle, north and south, with a tap for each row that feeds the two partition clock pins facing each other across the spine, and taps for the estimator and the core side of the crossings at the middle.
 
-Inside the partition the clock pin feeds a free branch and one root gate (``cpr_clock_gate``) placed next to the pin. The input valid register, the frequency word register, the gain register, the registered reset and the P0 data gate are on the free branch. Stage gates below the root gate serve P1 to P6 and P14 to P18. The top tree is balanced to the partitions' clock latency as their timing views state (about 455 ps at SS, *to be measured*).
+Inside the partition the clock pin feeds a free branch and one root gate (``cpr_clock_gate``) placed next to the pin. The input valid register, the frequency word register, the gain register, the registered reset and the P0 data gate are on the free branch. Stage gates below the root gate serve P1 to P6 and P14 to P18. The top tree is balanced to the partitions' clock latency as their timing views state. The routed partition's slow view gives 226 ps, the mean of its earliest and latest arrival (``runs/rebudget_signoff.rst``).
 
 The banks are the exception. If the output bank were balanced with the partitions, the 420 ps output budget would leave 941 - 420 - 28 = 493 ps from the ``core_clk`` port, of which 455 ps is clock. The output bank is therefore clocked from an early tap outside the partition balancing, and the skew is charged to the partition-to-bank paths.
 
@@ -156,7 +156,7 @@ The outside share starts at 75% of the period. Wires are estimated at about 90 p
 
 ``sym_in_valid`` also enables the P0 data gate, which is the only path from a port to a clock gate. That gate is placed beside the input pins, and its gating check falls inside the input group's 235 ps. The root gate's enable comes from registers only.
 
-We rebudget once, from flat timing with extracted parasitics in all eight placements at both corners. The new split takes the worst outside delay of each group over the eight placements and gives the rest to the inside. The worst slack per port group in each placement, before and after, goes in ``runs/`` (*to be measured*).
+We rebudget once, from flat timing with extracted parasitics in all eight placements at both corners. The new split takes the worst outside delay of each group over the eight placements and gives the rest to the inside. The worst slack per port group in each placement, before and after, is in ``doc/budgets.rst``, from the runs of ``runs/flat_timing.rst`` and ``runs/rebudget_signoff.rst``.
 
 Scan
 ====
@@ -184,6 +184,6 @@ top port                    chain                        clock
 Leakage and idle power
 ======================
 
-SLVT cells are at most 35% of the cells at each level, because of the module's leakage budget. Synthesis mixes RVT, LVT and SLVT, with RVT named first so that flops and clock buffers are RVT. The share is counted from every netlist (*to be measured*).
+SLVT cells are at most 35% of the cells at each level, because of the module's leakage budget. Synthesis mixes RVT, LVT and SLVT, with RVT named first so that flops and clock buffers are RVT. The share is counted from every netlist. The routed netlists have 13.7% in the partition and 11.7% at the top (``make slvt-check``).
 
-Idle standard-cell power, with every input invalid and the registers programmed, must be at most 15% of full load. With the root gates closed, what still switches is the top trunk up to each root gate, each partition's free branch, the banks' valid flops, the status snapshots crossing to ``hclk``, and the AHB slave. Leakage counts in full, so SLVT use bears on this target too. The ratio comes from the idle run's activity against the workload's on the final netlist (*to be measured*).
+Idle standard-cell power, with every input invalid and the registers programmed, must be at most 15% of full load. With the root gates closed, what still switches is the top trunk up to each root gate, each partition's free branch, the banks' valid flops, the status snapshots crossing to ``hclk``, and the AHB slave. Leakage counts in full, so SLVT use bears on this target too. The ratio comes from the idle run's activity against the workload's on the final netlist. It is 1.3% on the rebuilt partition (``make idle-ratio``).
