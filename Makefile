@@ -113,15 +113,20 @@ $(PART_DIR)/gds.stamp: $(PART_DIR)/final.stamp flow/partition/gds.py FORCE
 gds: $(PART_DIR)/gds.stamp
 
 # HAND-OFF VIEWS
-# Abstract, timing models by corner, netlist, parasitics and constraints of the routed
-# partition, for the top. Each corner is written in a session of its own.
-$(PART_DIR)/views.stamp: $(PART_DIR)/final.stamp flow/partition/views.tcl $(PART_FLOW_INPUTS) FORCE
-	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/views/$(PARTITION).lef,\
+# Abstract, timing models by corner, netlist, parasitics and constraints of a routed
+# level: $(1) build folder, $(2) script folder, $(3) design, $(4) other inputs. Each
+# corner is written in a session of its own.
+define views_stage
+$(1)/views.stamp: $(1)/final.stamp $(2)/views.tcl $(4) FORCE
+	$$(call run_stage,$$(filter-out FORCE,$$^),$(1)/views/$(3).lef,\
 	  for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner BUILD_DIR=$(PART_DIR) \
-	      $(call PNR,flow/partition/views.tcl,$(PART_DIR)/views_$$corner.log) > /dev/null && \
-	    ! grep -E '$(PNR_SDC_FAULTS)' $(PART_DIR)/views_$$corner.log || exit 1; \
+	    VIEW_CORNER=$$$$corner BUILD_DIR=$(1) \
+	      $$(call PNR,$(2)/views.tcl,$(1)/views_$$$$corner.log) > /dev/null && \
+	    ! grep -E '$$(PNR_SDC_FAULTS)' $(1)/views_$$$$corner.log || exit 1; \
 	  done)
+endef
+
+$(eval $(call views_stage,$(PART_DIR),flow/partition,$(PARTITION),$(PART_FLOW_INPUTS)))
 
 views: $(PART_DIR)/views.stamp
 
@@ -249,15 +254,8 @@ $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(PART_DIR)/gds.stamp flow/partitio
 	  python3 flow/partition/gds.py $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    'fakeregfile_*' $(TOP_LEFS) -- $(PART_CELL_GDS) $(PART_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1)
 
-# The top's hand-off views for chip integration, written as the partition's are: one
-# corner a session, from constraints without port drivers.
-$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.stamp flow/top/views.tcl $(TOP_FLOW_INPUTS) FORCE
-	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/views/$(TOP).lef,\
-	  for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner BUILD_DIR=$(TOP_DIR) \
-	      $(call PNR,flow/top/views.tcl,$(TOP_DIR)/views_$$corner.log) > /dev/null && \
-	    ! grep -E '$(PNR_SDC_FAULTS)' $(TOP_DIR)/views_$$corner.log || exit 1; \
-	  done)
+# The top's hand-off views for chip integration, written as the partition's are
+$(eval $(call views_stage,$(TOP_DIR),flow/top,$(TOP),$(TOP_FLOW_INPUTS)))
 
 .PHONY: top gds-top views-top picture-top-routed
 gds-top: $(TOP_DIR)/gds.stamp
