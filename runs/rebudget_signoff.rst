@@ -5,7 +5,7 @@ The partition budgets derived from the first flat run (``doc/budgets.rst``) were
 the partition's constraints and its sign-off configuration. Both levels were rebuilt on
 them, timed flat again, and signed off. The same round added the top's own hand-off
 views, moved the top's clock balancing off delay cells on whole leaves, and folded the
-shared stages of both flows into ``flow/common.tcl``.
+common stages of both flows into ``flow/common.tcl``.
 
 What changed
 ------------
@@ -18,7 +18,7 @@ What changed
   a session, constraints without port drivers), netlist, parasitics and SDC of the top.
 * ``flow/top/cts.tcl``: a group of early pins on one leaf gets a clock buffer, never a
   delay cell. The drive ECO now finds no delay cell to swap, where it swapped 3 before.
-* ``flow/common.tcl``: the shared stages. A rebuild of both levels at 8 threads gave the
+* ``flow/common.tcl``: the common stages. A rebuild of both levels at 8 threads gave the
   same final DEF, netlist and stage timing as the scripts before it, hash for hash.
 
 What ran
