@@ -26,3 +26,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 52% utilization, measured at RTL freeze (8,136 um2)
+max = 8150

@@ -71,3 +71,7 @@ min = 4.25
 [[goal]]
 figure = "bench_latency_cycles"         # input port to output port, core clock cycles
 max = 26
+
+[[goal]]
+figure = "die_area_um2"        # eight partitions at 52%, the spine, 10 um channels and the bands, at RTL freeze (90,858 um2)
+max = 91000
