@@ -128,7 +128,30 @@ endef
 
 $(eval $(call views_stage,$(PART_DIR),flow/partition,$(PARTITION),$(PART_FLOW_INPUTS)))
 
-views: $(PART_DIR)/views.stamp
+# BUDGET VIEWS
+# The partition is timed alone in its own functional constraints at SS and FF, and each
+# pin's slack moves its arcs onto its budget: setup and clock-to-output in the slow view,
+# hold and clock-to-output in the fast one. The top's flow times the partitions by these
+# views, so that its repair keeps to the budgets. Sign-off and the hand-off take the real
+# views.
+BUDGET_DIR := $(PART_DIR)/budget
+$(PART_DIR)/budget_views.stamp: $(PART_DIR)/views.stamp scripts/flat_timing.tcl scripts/budget_liberty.py \
+                                $(PART_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(PART_DIR)/views/$(PARTITION)_fast_budget.lib,\
+	  mkdir -p $(BUDGET_DIR) && \
+	  for corner in slow fast; do \
+	    side=late; [ $$corner = slow ] || side=early; \
+	    BUILD_DIR=$(PART_DIR) FLAT_STEP=partition FLAT_MODE=func FLAT_CORNER=$$corner FLAT_DIR=$(BUDGET_DIR) \
+	      FLAT_PART_NETLIST=$(PART_DIR)/final.v FLAT_PART_SPEF=$(PART_DIR)/views/$(PARTITION)_$$corner.spef \
+	      $(call PNR,scripts/flat_timing.tcl,$(BUDGET_DIR)/partition_func_$$corner.log) > /dev/null && \
+	    grep -E '^PASS' $(BUDGET_DIR)/partition_func_$$corner.log && \
+	    ! grep -E '$(PNR_SDC_FAULTS)' $(BUDGET_DIR)/partition_func_$$corner.log && \
+	    python3 scripts/budget_liberty.py $(PART_DIR)/views/$(PARTITION)_$$corner.lib \
+	      $(BUDGET_DIR)/partition_func_$$corner.txt $(PART_DIR)/views/$(PARTITION)_$${corner}_budget.lib \
+	      --side $$side || exit 1; \
+	  done)
+
+views: $(PART_DIR)/views.stamp $(PART_DIR)/budget_views.stamp
 
 place: $(PART_DIR)/repair.stamp check-floorplan picture
 	@for stage in $(PART_STAGES); do \
@@ -195,15 +218,24 @@ TOP_RTL := $(call design_files,design.json)
 # nothing of the partition's layout and CI can synthesize it alone.
 TOP_LIBS := $(filter-out $(PART_DIR)/%,$(call setting,$(TOP_SETTINGS),slow_libs,$(TOP_DIR)))
 TOP_DONT_USE := $(call setting,$(TOP_SETTINGS),dont_use_cells,$(TOP_DIR))
+# The units that the top floorplan holds in regions stay modules, so that layout finds
+# every cell of each by its module: the slave with the hclk side of both crossings at the
+# north end of the spine, and the estimator with the core side and the reset controller at
+# its middle.
+TOP_UNITS := cpr_ahb_slave cpr_config_sender cpr_status_receiver \
+  cpr_freq_estimator cpr_config_receiver cpr_status_sender cpr_reset_ctrl
 
-$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) $(FLOW_COMMON) FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) $(FLOW_COMMON) \
+                       scripts/flatten_units.tcl FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(TOP_DIR)/synth.v,\
-	  rm -rf $(TOP_DIR)/stages && \
-	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_DIR) SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_LIBS)" \
+	  rm -rf $(TOP_DIR)/units && mkdir -p $(TOP_DIR)/units && \
+	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_DIR)/units SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_LIBS)" \
 	  SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_DONT_USE="$(TOP_DONT_USE)" \
-	  SYNTH_BLACKBOX="$(PARTITION)" SYNTH_KEEP="$(SYNC_MODULES)" \
+	  SYNTH_BLACKBOX="$(PARTITION)" SYNTH_KEEP="$(SYNC_MODULES) $(TOP_UNITS)" \
 	  $(SYNTH) > $(TOP_DIR)/synth.log 2>&1 && \
 	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(TOP_DIR)/synth.log && \
+	  UNITS_IN=$(TOP_DIR)/units/synth.v UNITS_OUT=$(TOP_DIR)/synth.v UNITS_SYNCHRONIZERS="$(SYNC_MODULES)" \
+	    UNITS="$(TOP_UNITS)" yosys -q -c scripts/flatten_units.tcl > $(TOP_DIR)/flatten_units.log 2>&1 && \
 	  python3 scripts/cell_report.py $(TOP_DIR)/synth.v | tee $(TOP_DIR)/synth.summary.txt)
 
 synth-top: $(TOP_DIR)/synth.stamp
@@ -211,7 +243,8 @@ synth-top: $(TOP_DIR)/synth.stamp
 # TOP LAYOUT
 TOP_STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail repair
 TOP_FLOW_INPUTS := $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_SDC) tools/tools.mk
-$(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS) $(PART_DIR)/views.stamp))
+$(eval $(call layout_stage,$(TOP_DIR),flow/top,floorplan,synth,$(TOP_FLOW_INPUTS) $(PART_DIR)/views.stamp \
+  $(PART_DIR)/budget_views.stamp))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,pdn,floorplan,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_swap,pdn,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,place_global,scan_swap,$(TOP_FLOW_INPUTS)))
@@ -228,6 +261,17 @@ place-top: $(TOP_DIR)/repair.stamp check-floorplan-top picture-top
 check-floorplan-top: $(TOP_DIR)/repair.stamp
 	BUILD_DIR=$(TOP_DIR) $(call PNR,scripts/check_floorplan_top.tcl,$(TOP_DIR)/check_floorplan.log) \
 	  | grep -E '^(PASS|FAIL|all)'
+
+# The same check with a register of the configuration receiver moved to the slave's
+# region must fail.
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad: $(TOP_DIR)/repair.stamp
+	@if BUILD_DIR=$(TOP_DIR) CHECK_CASE=tests/cases/floorplan_top_bad.tcl \
+	    $(call PNR,scripts/check_floorplan_top.tcl,$(TOP_DIR)/check_floorplan_bad.log) > /dev/null; then \
+	  echo "check_floorplan_top passed a misplaced unit"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(TOP_DIR)/check_floorplan_bad.log; echo "check_floorplan_top failed the misplaced unit, as it must"; \
+	fi
 
 picture-top: $(TOP_DIR)/repair.stamp
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
@@ -257,16 +301,27 @@ $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(PART_DIR)/gds.stamp flow/partitio
 # The top's hand-off views for chip integration, written as the partition's are
 $(eval $(call views_stage,$(TOP_DIR),flow/top,$(TOP),$(TOP_FLOW_INPUTS)))
 
-.PHONY: top gds-top views-top picture-top-routed
+.PHONY: top gds-top views-top picture-top-routed picture-top-congestion
 gds-top: $(TOP_DIR)/gds.stamp
 
 views-top: $(TOP_DIR)/views.stamp
+
+# Congestion map of the global route, from the router's own guides: the share of the
+# tracks that the guides take in each gcell, and the wires at each west mouth of the spine
+picture-top-congestion: $(TOP_DIR)/route_global.stamp
+	BUILD_DIR=$(TOP_DIR) $(call PNR,flow/top/export_route.tcl,$(TOP_DIR)/export_route.log) > /dev/null
+	python3 scripts/congestion_map.py $(TOP_DIR)/picture/route_global.def $(TOP_DIR)/picture/route_global.guide \
+	  --block-lef $(PART_DIR)/views/$(PARTITION).lef --block-master $(PARTITION) --blocked-layers M2 M3 M4 M5 M6 \
+	  --adjustment $(call setting,$(TOP_SETTINGS),routing_adjustment,$(TOP_DIR)) \
+	  --west $(call setting,$(TOP_SETTINGS),west_column,$(TOP_DIR)) \
+	  --halo $(call setting,$(TOP_SETTINGS),partition_halo,$(TOP_DIR)) --scale 1 \
+	  --png $(TOP_DIR)/congestion.png | tee $(TOP_DIR)/congestion.txt
 
 picture-top-routed: $(TOP_DIR)/final.stamp
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture_routed.tcl \
 	  > $(TOP_DIR)/picture_routed.log 2>&1
 
-top: place-top $(TOP_DIR)/final.stamp gds-top views-top picture-top-routed
+top: place-top $(TOP_DIR)/final.stamp gds-top views-top picture-top-routed picture-top-congestion
 	@for stage in $(TOP_STAGES) $(TOP_ROUTE_STAGES); do \
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
 	done | tee $(TOP_DIR)/timing_by_stage.txt

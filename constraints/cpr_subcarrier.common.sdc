@@ -4,9 +4,11 @@
 if {![info exists ::views_without_drivers]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-# Each output drives the top's wire to its first repeater, up to 28 fF in the routed top,
-# so that the pin's own buffer is sized for it and not counted against the top's budget.
-set_load 30 [all_outputs]
+# Each output drives the top's wire to its first repeater or register, 1.7 to 29 fF in the
+# routed top. The heaviest sizes the pin's buffer for setup, and the lightest gives the
+# earliest edge for hold.
+set_load -max 30 [all_outputs]
+set_load -min 1.7 [all_outputs]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -6,8 +6,9 @@ set top_layer M7
 set chain_count 6
 set chain_limit 700
 set fabric_chain 5
-set middle_units {u_freq_estimator u_ahb_slave}
-set middle_reach 60.0          ;# registers of the middle units from the middle channel's centre
+set plan_north_units {u_ahb_slave u_config_sender u_status_receiver}
+set plan_middle_units {u_freq_estimator u_config_receiver u_status_sender u_reset_ctrl}
+set middle_reach 60.0          ;# middle units from the middle channel's centre
 set legal_shift 2.0            ;# repeaters may leave their planned sites by this much
 
 source flow/top/settings.tcl
@@ -121,10 +122,26 @@ result partition_pins [expr {[llength $off_spine] == 0}] \
 
 # PINS
 # Symbol inputs on the north edge and outputs on the south edge, in subcarrier order with
-# the west subcarriers west of the middle. Clock, reset and AHB-Lite at the mouth of the
-# middle channel on the west edge, scan at the mouths of the other channels.
+# the west subcarriers west of the middle. On the west edge, AHB-Lite beside the north
+# band, clock, reset, scan enable and the lower half of the scan inputs at the mouth of
+# the middle channel, the upper half of the scan inputs at the upper channel and the scan
+# outputs at the lower one.
 set middle_channel [lindex $channel_spans [expr {[llength $channel_spans] / 2}]]
-set scan_channels [lreplace $channel_spans [expr {[llength $channel_spans] / 2}] [expr {[llength $channel_spans] / 2}]]
+set upper_channel [lindex $channel_spans 0]
+set lower_channel [lindex $channel_spans end]
+set scan_width [llength [get_ports scan_in*]]
+proc west_place {name} {
+  if {[regexp {^(hclk|ahb_)} $name]} {
+    return [list $::partitions_top [um [[$::block getDieArea] yMax]]]
+  }
+  if {[regexp {^scan_in\[(\d+)\]$} $name -> bit] && $bit >= $::scan_width / 2} {
+    return $::upper_channel
+  }
+  if {[string match scan_out* $name]} {
+    return $::lower_channel
+  }
+  return $::middle_channel
+}
 set misplaced {}
 set signal_pins 0
 set spans {}
@@ -142,19 +159,8 @@ foreach bterm [$block getBTerms] {
     }
     dict lappend spans "$direction $k" $x
   } else {
-    set ok [expr {[$box xMin] == [$die xMin]}]
-    if {[string match scan_* $name]} {
-      set in_mouth 0
-      foreach span $scan_channels {
-        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
-          set in_mouth 1
-        }
-      }
-      set ok [expr {$ok && $in_mouth}]
-    } else {
-      set ok [expr {$ok && $y >= [lindex $middle_channel 0] && $y <= [lindex $middle_channel 1]}]
-    }
-    if {!$ok} {
+    lassign [west_place $name] low high
+    if {[$box xMin] != [$die xMin] || $y < $low || $y > $high} {
       lappend misplaced $name
     }
   }
@@ -172,8 +178,7 @@ result pin_edges [expr {[llength $misplaced] == 0}] "$signal_pins pins, [llength
 result pin_order [expr {[llength $out_of_order] == 0}] "[llength $out_of_order] subcarrier groups out of order [lrange $out_of_order 0 4]"
 
 # BANKS AND UNITS
-# Bank registers in their band under their own pins, and the estimator and register slave
-# at the middle of the spine.
+# Bank registers in their band under their own pins
 set outside_band {}
 set bank_flops 0
 foreach group [$block getGroups] {
@@ -192,22 +197,56 @@ foreach group [$block getGroups] {
 }
 result bank_bands [expr {$bank_flops > 0 && [llength $outside_band] == 0}] \
   "$bank_flops bank registers, [llength $outside_band] outside their band or pins [lrange $outside_band 0 2]"
+# Every register of each unit, and every other cell that the floorplan gave its region,
+# inside that region. Buffers that repair puts on the unit's long wires may stand outside.
+# The slave's region lies in the spine with its top beside row 0, and the estimator's about
+# the middle channel.
 set middle_y [expr {([lindex $middle_channel 0] + [lindex $middle_channel 1]) / 2}]
-foreach unit $middle_units {
-  set xs {}
-  set far 0
-  foreach inst [$block getInsts] {
-    if {![string match $unit.* [$inst getName]] || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
-    lassign [centre [$inst getBBox]] x y
-    lappend xs $x
-    if {abs($y - $middle_y) > $middle_reach} {
-      incr far
-    }
+set row0_box [dict get $boxes [lindex $west_column 0]]
+foreach {group_name units} [list north_units $plan_north_units middle_units $plan_middle_units] {
+  set group [$block findGroup $group_name]
+  if {$group eq "NULL"} {
+    result region_$group_name 0 "no region $group_name"
+    continue
   }
-  set mean_x [expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : -1}]
-  result middle_$unit [expr {[llength $xs] > 0 && [in_spine $mean_x] && $far == 0}] \
-    [format "%d registers, mean x %.1f um (spine %.1f to %.1f), %d over %.0f um from the middle channel" \
-       [llength $xs] $mean_x {*}$spine $far $middle_reach]
+  set region_boxes [lmap box [[$group getRegion] getBoundaries] {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  }]
+  set ys [concat {*}[lmap box $region_boxes { list [lindex $box 1] [lindex $box 3] }]]
+  set xs [concat {*}[lmap box $region_boxes { list [lindex $box 0] [lindex $box 2] }]]
+  set region_ok [expr {[lindex $spine 0] <= [tcl::mathfunc::min {*}$xs] && [tcl::mathfunc::max {*}$xs] <= [lindex $spine 1]}]
+  if {$group_name eq "north_units"} {
+    set top [tcl::mathfunc::max {*}$ys]
+    set region_ok [expr {$region_ok && $top <= [um [$row0_box yMax]] && [tcl::mathfunc::min {*}$ys] >= [um [$row0_box yMin]]}]
+    set where [format "top %.1f um, row 0 from %.1f to %.1f um" $top [um [$row0_box yMin]] [um [$row0_box yMax]]]
+  } else {
+    set reach [expr {max(abs([tcl::mathfunc::min {*}$ys] - $middle_y), abs([tcl::mathfunc::max {*}$ys] - $middle_y))}]
+    set region_ok [expr {$region_ok && $reach <= $middle_reach}]
+    set where [format "at most %.1f um from the middle channel (%.0f)" $reach $middle_reach]
+  }
+  result region_$group_name $region_ok "[llength $region_boxes] boxes in the spine, $where"
+  foreach unit $units {
+    set cells 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      if {![string match $unit.* [$inst getName]]} continue
+      if {[[$inst getMaster] findMTerm CLK] eq "NULL" && [$inst getGroup] ne $group} continue
+      incr cells
+      lassign [centre [$inst getBBox]] x y
+      set inside 0
+      foreach box $region_boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend outside [$inst getName]
+      }
+    }
+    result unit_$unit [expr {$cells > 0 && [llength $outside] == 0}] \
+      "$cells cells, [llength $outside] outside $group_name [lrange $outside 0 2]"
+  }
 }
 
 # SYMBOL BUSES

@@ -195,7 +195,7 @@ set results {}
 dict for {group patterns} $groups {
   foreach instance $instances {
     set pins [get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]]
-    set worst [dict create setup {} hold {} outside_max {} outside_min {}]
+    set worst [dict create setup {} hold {} outside_max {} outside_min {} budget_late {} budget_early {}]
     foreach pin $pins {
       set port [string range [get_full_name $pin] [string length $instance/] end]
       foreach side {max min} key {setup hold} {
@@ -214,12 +214,20 @@ dict for {group patterns} $groups {
           if {$before eq "" || $outside > [lindex $before 0]} {
             dict set worst outside_max [list $outside $port]
           }
+          set margin [expr {[dict get $own max_delay] - $outside}]
+          set key budget_late
         } else {
           set outside [expr {[dict get $own min_delay] + $slack - [dict get $own hold]}]
           set before [dict get $worst outside_min]
           if {$before eq "" || $outside < [lindex $before 0]} {
             dict set worst outside_min [list $outside $port]
           }
+          set margin [expr {$outside - [dict get $own min_delay]}]
+          set key budget_early
+        }
+        set before [dict get $worst $key]
+        if {$before eq "" || $margin < [lindex $before 0]} {
+          dict set worst $key [list $margin $port]
         }
       }
     }
@@ -248,6 +256,8 @@ foreach {key title} {
   hold "worst hold slack (ps)"
   outside_max "outside delay, late side: the input or output delay at which the partition alone has this slack (ps)"
   outside_min "outside delay, early side: the same for hold (ps)"
+  budget_late "budget slack, late side: the partition's maximum budget less the outside delay (ps)"
+  budget_early "budget slack, early side: the outside delay less the partition's minimum budget (ps)"
 } {
   puts $table ""
   puts $table $title
@@ -334,6 +344,21 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 }
 if {[llength $missing]} {
   lappend faults "no path for [join $missing {, }]"
+}
+set overruns {}
+dict for {group by_instance} $results {
+  dict for {instance values} $by_instance {
+    foreach key {budget_late budget_early} {
+      set value [dict get $values $key]
+      if {$value ne "" && [lindex $value 0] < 0} {
+        lappend overruns [format "%s %s/%s %.1f ps" [expr {$key eq "budget_late" ? "late" : "early"}] \
+          $instance [lindex $value 1] [lindex $value 0]]
+      }
+    }
+  }
+}
+if {[llength $overruns]} {
+  lappend faults "[llength $overruns] partition budget overruns, such as [join [lrange $overruns 0 2] {, }]"
 }
 if {$partial > 0 || $unannotated > 0.01 * $drivers} {
   lappend faults "$unannotated of $drivers drivers without parasitics and $partial with them in part"

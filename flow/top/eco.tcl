@@ -29,6 +29,13 @@ route_details eco
 extract_timing eco.round
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
+
+# The scan enable is a constant in both modes, so the timer gives its tree no slew and the
+# repairs above pass it over, while sign-off holds it to the limit all the same. Its tree
+# is repaired with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length $max_wire_length
+read_constraints
 join_bank_regions
 legalize
 global_route -end_incremental

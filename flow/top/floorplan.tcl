@@ -81,8 +81,11 @@ foreach strip $strips {
 
 # PINS
 # Symbol buses over the middle of the north and south edges in subcarrier order, west
-# subcarriers west of the spine. On the west edge, clock, reset and AHB-Lite at the mouth
-# of the middle channel, scan inputs and outputs at the mouths of the other two.
+# subcarriers west of the spine. On the west edge, AHB-Lite beside the north band, and the
+# rest shared out over the channel mouths so that no mouth takes more wires than it has
+# tracks beside the turning ends of the symbol buses: clock, reset, scan enable and the
+# lower half of the scan inputs at the middle channel, the upper half of the scan inputs
+# at the upper channel and the scan outputs at the lower one.
 proc place_row {names layer pitch centre edge die_width die_height} {
   set first [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
   set index 0
@@ -117,13 +120,17 @@ proc channel_centre {upper lower} {
 }
 set middle [lindex $west_column [expr {[llength $west_column] / 2 - 1}]]
 set middle_next [lindex $west_column [expr {[llength $west_column] / 2}]]
-set control [concat [bits core_clk] [bits core_rst_n] [bits hclk] [bits ahb_*]]
+set scan_inputs [bits scan_in*]
+set scan_split [expr {[llength $scan_inputs] / 2}]
+set control [concat [bits core_clk] [bits core_rst_n] [bits scan_en] [lrange $scan_inputs $scan_split end]]
 place_row $control $pin_layer_we $pin_pitch_we [channel_centre $middle $middle_next] west $die_width $die_height
-set scan_inputs [concat [bits scan_en] [bits scan_in*]]
-place_row $scan_inputs $pin_layer_we $pin_pitch_we [channel_centre [lindex $west_column 0] [lindex $west_column 1]] \
-  west $die_width $die_height
+place_row [lrange $scan_inputs 0 [expr {$scan_split - 1}]] $pin_layer_we $pin_pitch_we \
+  [channel_centre [lindex $west_column 0] [lindex $west_column 1]] west $die_width $die_height
 place_row [bits scan_out*] $pin_layer_we $pin_pitch_we [channel_centre [lindex $west_column end-1] [lindex $west_column end]] \
   west $die_width $die_height
+set north_band_y [expr {([[[$block findInst [lindex $west_column 0]] getBBox] yMax] / double($dbu) + $partition_halo \
+  + $core_margin + $core_height) / 2}]
+place_row [concat [bits hclk] [bits ahb_*]] $pin_layer_we $pin_pitch_we $north_band_y west $die_width $die_height
 set unplaced [lmap bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]]} continue
   $bterm getName
@@ -215,6 +222,64 @@ proc row_below {y} {
 set row_orients {}
 foreach row [$block getRows] {
   dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# UNITS
+# The AHB-Lite slave with the hclk side of both crossings stands at the north end of the
+# spine beside row 0, where its wires arrive through the north band. The estimator with
+# the core side of the crossings and the reset controller stands at the spine middle,
+# since the top's worst path runs from the configuration receiver to the estimator. Each
+# region is as wide as the spine and as tall as its cells need at unit_density. The middle
+# one is split either side of a corridor for the clock hub and trunk, which come later.
+proc unit_cells {units} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set member 0
+    foreach unit $units {
+      if {[string match $unit.* $name]} {
+        set member 1
+      }
+    }
+    if {!$member} continue
+    set inst
+  }
+}
+proc cell_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  return $area
+}
+set spine_low [expr {[[[$block findInst [lindex $west_column 0]] getBBox] xMax] / double($dbu) + $partition_halo}]
+set spine_high [expr {[[[$block findInst [lindex $east_column 0]] getBBox] xMin] / double($dbu) - $partition_halo}]
+
+set cells [unit_cells $north_units]
+set top [row_below [expr {[[[$block findInst [lindex $west_column 0]] getBBox] yMax] / double($dbu)}]]
+set height [expr {$row_height * ceil([cell_area $cells] / $unit_density / ($spine_high - $spine_low) / $row_height)}]
+set group [region north_units $spine_low [expr {$top - $height}] $spine_high $top]
+foreach inst $cells {
+  $group addInst $inst
+}
+puts [format "north units: %d cells in %.1f x %.1f um" [llength $cells] [expr {$spine_high - $spine_low}] $height]
+
+set cells [unit_cells $middle_units]
+set side_width [expr {($spine_high - $spine_low - $trunk_corridor) / 2}]
+set height [expr {$row_height * ceil([cell_area $cells] / $unit_density / (2 * $side_width) / $row_height)}]
+set bottom [row_below [expr {[channel_centre $middle $middle_next] - $height / 2}]]
+set group [region middle_units $spine_low $bottom [expr {$spine_low + $side_width}] [expr {$bottom + $height}]]
+odb::dbBox_create [$group getRegion] [expr {round(($spine_high - $side_width) * $dbu)}] [expr {round($bottom * $dbu)}] \
+  [expr {round($spine_high * $dbu)}] [expr {round(($bottom + $height) * $dbu)}]
+foreach inst $cells {
+  $group addInst $inst
+}
+puts [format "middle units: %d cells in two boxes of %.1f x %.1f um" [llength $cells] $side_width $height]
+foreach name {north_units middle_units} {
+  if {[llength [[$block findGroup $name] getInsts]] == 0} {
+    error "region $name holds no cell"
+  }
 }
 
 # First row of the repeaters at each stop: the bands next to the partitions, and the

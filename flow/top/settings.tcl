@@ -11,10 +11,17 @@ set partition_dir [file join [file dirname $build_dir] $partition]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-# Libraries by corner, each ending with the partition's timing view of that corner
+# Libraries by corner, each ending with the partition's timing view of that corner. The
+# flow times the partitions at SS and FF by their budget views, whose pins ask for exactly
+# the partition's budgets, so that repair keeps the top inside them. The hand-off views
+# set partition_real_views and take the real ones, as sign-off does.
 set partition_lef $partition_dir/views/$partition.lef
 foreach {corner tag} {slow SS typical TT fast FF} {
-  set ${corner}_libs [concat [kit_libraries $tag] [list $partition_dir/views/${partition}_$corner.lib]]
+  set view $partition_dir/views/${partition}_$corner
+  if {$corner ne "typical" && ![info exists ::partition_real_views]} {
+    append view _budget
+  }
+  set ${corner}_libs [concat [kit_libraries $tag] [list $view.lib]]
 }
 # Clock inverters stay out of data paths, where the floorplan check cannot follow a scan chain through them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* CKINV*}
@@ -41,6 +48,11 @@ set bank_rows 20               ;# outer rows of each band that hold the bank reg
 set bus_repeater_cell BUFx4_ASAP7_75t_R
 set bus_repeater_rows 8        ;# rows of each band and channel that hold repeaters
 set bank_reach 10.0           ;# repair buffers this near a bank region join it
+# Units held in regions of the spine, found by the instance names that synthesis keeps
+set north_units {u_ahb_slave u_config_sender u_status_receiver}
+set middle_units {u_freq_estimator u_config_receiver u_status_sender u_reset_ctrl}
+set unit_density 0.5           ;# cell area over region area
+set trunk_corridor 9.0         ;# middle of the spine kept for the clock hub and trunk
 
 # POWER GRID
 set tap_cell TAPCELL_ASAP7_75t_R

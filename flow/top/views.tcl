@@ -1,3 +1,5 @@
+# The partitions are timed by their real views here, not by their budget views.
+set ::partition_real_views 1
 source flow/top/settings.tcl
 # Port drivers stay out of the views: chip integration drives the pins itself, and a
 # driver on a clock port would count into every arc of the model.
