@@ -262,6 +262,19 @@ check-floorplan-top: $(TOP_DIR)/repair.stamp
 	BUILD_DIR=$(TOP_DIR) $(call PNR,scripts/check_floorplan_top.tcl,$(TOP_DIR)/check_floorplan.log) \
 	  | grep -E '^(PASS|FAIL|all)'
 
+# Worst paths of the AHB-Lite ports, the held words between the two ends of the spine, the
+# hclk registers and the whole top, in each mode at each corner
+.PHONY: top-paths
+top-paths: $(TOP_DIR)/views.stamp
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  BUILD_DIR=$(TOP_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	    $(call PNR,scripts/top_paths.tcl,$(TOP_DIR)/paths_$${mode}_$$corner.log) > /dev/null || status=1; \
+	  grep -E '^(PATH|PASS|FAIL)' $(TOP_DIR)/paths_$${mode}_$$corner.log || \
+	    { echo "FAIL top paths $$mode $$corner: no result"; status=1; }; \
+	done; done; \
+	exit $$status
+
 # The same check with a register of the configuration receiver moved to the slave's
 # region must fail.
 .PHONY: check-floorplan-top-bad
@@ -576,11 +589,16 @@ flat-timing: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(FLAT_PART_SPEFS)
 	    $(PART_DIR)/views/$(PARTITION)_$(corner).spef,$(call flat_top_spef,$(corner))) || status=1;)) \
 	exit $$status
 
-# Two broken inputs, each of which must fail: the core clock cut to 600 ps, and a top
-# parasitics file cut after its first 100 nets.
+# Three broken inputs, each of which must fail: the core clock cut to 600 ps, a top
+# parasitics file cut after its first 100 nets, and the partition's sym_in_data budget
+# cut to 300 ps, which the far rows overrun.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
 flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(PARTITION)_slow.spef
-	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/period $(FLAT_BAD_DIR)/wires
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/period $(FLAT_BAD_DIR)/wires $(FLAT_BAD_DIR)/budget
+	@cp constraints/$(PARTITION).func.sdc $(FLAT_BAD_DIR)/budget/
+	@sed 's/-max 585 \[get_ports {sym_in_data\[\*\]}\]/-max 300 [get_ports {sym_in_data[*]}]/' \
+	  constraints/$(PARTITION).common.sdc > $(FLAT_BAD_DIR)/budget/$(PARTITION).common.sdc
+	@grep -q -- '-max 300 \[get_ports {sym_in_data' $(FLAT_BAD_DIR)/budget/$(PARTITION).common.sdc
 	@sed 's/-name core_clk -period 941 /-name core_clk -period 600 /' constraints/$(TOP).func.sdc \
 	  > $(FLAT_BAD_DIR)/period/$(TOP).func.sdc
 	@grep -q 'core_clk -period 600 ' $(FLAT_BAD_DIR)/period/$(TOP).func.sdc
@@ -592,7 +610,11 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 	@if ( $(call flat_run,func,slow,$(FLAT_BAD_DIR)/wires,constraints/$(TOP).func.sdc,\
 	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(FLAT_BAD_DIR)/wires/$(TOP).spef) ); then \
 	  echo "flat timing passed without the top's wires"; exit 1; fi
-	@echo "flat timing failed the cut period and the cut parasitics, as it must"
+	@if ( export FLAT_PART_SDC=$(FLAT_BAD_DIR)/budget/$(PARTITION).func.sdc; \
+	    $(call flat_run,func,slow,$(FLAT_BAD_DIR)/budget,constraints/$(TOP).func.sdc,\
+	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(call flat_top_spef,slow)) ); then \
+	  echo "flat timing passed a budget that the far rows overrun"; exit 1; fi
+	@echo "flat timing failed the cut period, the cut parasitics and the cut budget, as it must"
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the whole sign-off of each level, the

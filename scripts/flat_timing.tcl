@@ -107,7 +107,7 @@ if {$step eq "partition"} {
   read_verilog $part_netlist
   link_design cpr_subcarrier
   read_spef $part_spef
-  read_sdc [need_file constraints/cpr_subcarrier.$mode.sdc]
+  read_sdc [need_file [expr {[info exists ::env(FLAT_PART_SDC)] ? $::env(FLAT_PART_SDC) : "constraints/cpr_subcarrier.$mode.sdc"}]]
   set_propagated_clock [all_clocks]
   set stream [open $out_dir/partition_${mode}_$corner.txt w]
   puts $stream "# group port setup_slack max_delay hold_slack min_delay"
