@@ -143,4 +143,35 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - * top clock tree and flat timing, with the first top route
      - built in the top's tree, checked by top sign-off slack and flat timing
 
+   * - A1
+     - The mouth of the west middle channel by the spine must pass 258 turning ends of ``u_sc1``'s output and ``u_sc2``'s input buses, 88 AHB wires and 3 clock and reset wires, about 349 against some 340 horizontal tracks. Global routing ended 1,715 tracks over, and about 20 nets were led 250 um round and broke the slew limit.
+     - high
+     - The AHB-Lite pins (``hclk``, ``ahb_*``) stand on the west edge beside the north band, and the slave with the ``hclk`` side of both crossings at the north end of the spine. Only ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_in[34:0]`` enter at the middle channel.
+     - * top global route: overflow and congestion map of every west mouth and the north band
+       * whole top sign-off (``electrical``)
+       * AHB paths, crossing words and the ``hclk`` chain timed in both modes after the move
+     - run, met (``runs/ahb_move.rst``)
+   * - A2
+     - With A1 alone the upper west mouth carries 129 + 129 turning wires and 71 scan inputs, 329 against about 340 tracks over some 38 um of the channel, and becomes the worst place.
+     - medium
+     - ``scan_en`` and ``scan_in[34:0]`` enter at the middle mouth, ``scan_in[69:35]`` at the upper and ``scan_out`` at the lower, about 296, 293 and 328 wires.
+     - * same global route and congestion map
+       * top floorplan check (pin sides and groups)
+     - run, met (``runs/ahb_move.rst``)
+   * - A3
+     - The top's worst setup path (+4.0 ps, with 45 ps of skew against it) runs from the configuration receiver to the estimator. Once the ``hclk`` side moves 220 um north, the receiver's registers lie between a net to the north and a net to the estimator, and nothing holds them at the middle, so a drift of about 5 um makes the path fail.
+     - medium
+     - The configuration receiver, the status sender and the reset controller stay modules through synthesis and are held in one region with the estimator at the spine middle. The crossing words take the 220 um inside their 941 ps bound.
+     - * top floorplan check of the unit regions, seen to fail on a receiver register moved north
+       * worst path of the top and crossing slack after the move
+     - run, met (``runs/ahb_move.rst``)
+   * - A4
+     - The plan sent the AHB wires along the north band's inner rows, which give about 200 tracks, while the band's west half carries about 327 wires at its worst cut with AHB.
+     - low
+     - The AHB wires use the whole band, about 400 tracks.
+     - * same global route and congestion map
+     - run, met (``runs/ahb_move.rst``)
+
+Rows A1 to A4 come from the review of the move of the AHB-Lite pins and slave, which followed the first routed top. One reviewer who had no part in the change read the statement of work, the plan and the top's run records, and each finding was checked against them before it was fixed. The same review found the AHB timing (about 300 ps of the 972 ps inside each way), the crossing bound, the resets, chain 5 in shift mode, the spine's vertical tracks and the channel and layer limits sound after the move.
+
 Architectural changes made later get the same review before they are built, and their cases are added here.

@@ -78,12 +78,39 @@ instance      column    row, north to south  orientation
 ``u_sc4-7``   east      0 to 3               R0
 ============  ========  ===================  ===========
 
-Mirroring the west column puts every partition's pins on the spine. The estimator, the AHB slave, the configuration and status crossings, and the core reset synchronizer and pipeline sit at the middle of the spine, beside the middle west channel that brings ``core_clk``, ``core_rst_n`` and the AHB pins in. The input bank fills the north band and the output bank the south band.
+Mirroring the west column puts every partition's pins on the spine. The input bank fills the north band and the output bank the south band. Two regions of the spine hold the top's units:
+
+* The AHB-Lite slave and the ``hclk`` side of both crossings (``u_ahb_slave``, ``u_config_sender``, ``u_status_receiver``) stand at the north end of the spine beside row 0, where the AHB wires arrive through the north band.
+* The estimator, the core side of both crossings and the reset controller (``u_freq_estimator``, ``u_config_receiver``, ``u_status_sender``, ``u_reset_ctrl``) stand about the middle channel. The region is split either side of a 9 um corridor that keeps the clock hub and trunk free.
+
+Synthesis keeps these units as modules, and they are then flattened with their instance names as the prefix of every cell, so the floorplan finds each unit by query. Each region is as wide as the spine and as tall as its cells need at half density (14 um north, 31 um at the middle in the built top). The top's worst path runs from the configuration receiver to the estimator, and the region keeps the receiver beside the estimator now that the ``hclk`` side is 220 um away (design review, A3).
 
 Pins and routing
 ----------------
 
-Symbol pins sit in subcarrier order over the middle of the north and south edges, west subcarriers west of the spine. Each edge takes 8 x 129 = 1,032 pins, which at three M5 tracks (0.144 um) a pin span about 149 um of the 190 um edge. On the west edge the 90 clock, reset and AHB pins take 8.6 um of the middle channel mouth at two M4 tracks a pin, and the 141 scan pins are split over the other two channel mouths.
+Symbol pins sit in subcarrier order over the middle of the north and south edges, west subcarriers west of the spine. Each edge takes 8 x 129 = 1,032 pins, which at three M5 tracks (0.144 um) a pin span about 149 um of the 190 um edge. The west edge takes the rest at two M4 tracks (0.096 um) a pin:
+
+======================  ====================================================  ======
+place on the west edge  ports                                                 pins
+======================  ====================================================  ======
+beside the north band   ``hclk``, ``ahb_*``                                   89
+upper channel mouth     ``scan_in[69:35]``                                    35
+middle channel mouth    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[34:0]``  38
+lower channel mouth     ``scan_out[69:0]``                                    70
+======================  ====================================================  ======
+
+Every wire that enters at a channel mouth must pass the cut where the channel meets the spine, beside the 258 turning ends of two symbol buses (the output bus of the row above and the input bus of the row below). The scan pins are shared out so that each mouth takes about the same load, and the AHB wires run east through the whole north band into the spine. The global route of the built top has these wires at each cut (``make picture-top-congestion``, ``runs/ahb_move.rst``), counted from the router's guides against the tracks of M2, M4 and M6 less the 25% held back:
+
+================  =====  ======  =====
+place             wires  tracks  share
+================  =====  ======  =====
+north band        446    536     83%
+upper mouth       380    416     91%
+middle mouth      328    416     79%
+lower mouth       338    416     81%
+================  =====  ======  =====
+
+The counts include the short local wires of cells that stand at the cut, so they lie above the plan's count of the long wires alone.
 
 Top signals use M2 to M7, and M8 and M9 carry only power. The spine cannot take the symbol buses, because about 1,200 wires would cross its middle against about 820 usable vertical tracks beside the estimator. Each column's buses therefore run on M7 over their own column and come down into the spine beside their own row. At a column's middle cut they are the inputs of the two southern rows and the outputs of the two northern rows, 4 x 129 = 516 wires on about 1,200 M7 tracks. The spine keeps the frequency, phasor, configuration, status, reset and scan wires. Repeaters can only stand in the bands, channels and spine, so a repeated segment is at most one partition plus a channel, about 125 um.
 
@@ -123,7 +150,7 @@ At the top, about 280 mA at 0.7 V over 40 pads is 7 mA a pad. For uniform load f
 Clock tree and gating
 =====================
 
-``core_clk`` enters at the middle west channel. The top trunk runs along the spine from its middle, north and south, with a tap for each row that feeds the two partition clock pins facing each other across the spine, and taps for the estimator and the core side of the crossings at the middle.
+``core_clk`` enters at the middle west channel. The top trunk runs along the spine from its middle, north and south, with a tap for each row that feeds the two partition clock pins facing each other across the spine, and taps for the estimator and the core side of the crossings at the middle. The ``hclk`` tree is local to the slave's region at the north end of the spine.
 
 Inside the partition the clock pin feeds a free branch and one root gate (``cpr_clock_gate``) placed next to the pin. The input valid register, the frequency word register, the gain register, the registered reset and the P0 data gate are on the free branch. Stage gates below the root gate serve P1 to P6 and P14 to P18. The top tree is balanced to the partitions' clock latency as their timing views state. The routed partition's slow view gives 226 ps, the mean of its earliest and latest arrival (``runs/rebudget_signoff.rst``).
 
