@@ -626,3 +626,13 @@ signoff: partition top
 	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
 	$(MAKE) scan-check idle-ratio slvt-check flat-timing
 
+
+# DOCUMENT PICTURES
+# Small copies of the layout pictures, in 64 colours, for the documents and the README
+.PHONY: doc-images
+doc_image = convert $(1) -resize $(2)x -colors 64 -strip PNG8:doc/images/$(3).png
+doc-images: picture-routed picture-top picture-top-routed picture-top-congestion
+	$(call doc_image,$(PART_DIR)/routed.png,300,partition_routed)
+	$(call doc_image,$(TOP_DIR)/placed.png,240,top_placed)
+	$(call doc_image,$(TOP_DIR)/routed.png,240,top_routed)
+	$(call doc_image,$(TOP_DIR)/congestion.png,240,top_congestion)

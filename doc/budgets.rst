@@ -240,4 +240,36 @@ In these cases the partition's own slack covers what the top takes beyond the bu
 * On the outputs (``phasor_*`` and ``status_estimate``), part of the early shift comes from the load, by reasoning, since it was not measured apart. The partition alone is timed with 30 fF on every output at both corners, where the top hangs 4 to 16 fF on these pins, so alone their edges come later than in flat timing and the early outside delay reads lower than the top's own share. A build with 2 fF for hold and 30 fF for setup was tried and not kept (``runs/rebudget_signoff.rst``).
 * On the inputs (``sym_in_*`` and ``scan_in`` of ``u_sc4`` at FF), the input bank launches from the early tap next to the nearest row, and the partition's own clock latency in its slow view moved from 233 to 226 ps in the rebuild. The early side had no margin, since every group was positive before the rebudget (smallest +6.5 ps).
 
-The top's flow times the partitions through their timing views and not against these budgets. A view that carries the budgets in place of the partition's own timing would let the top's repair keep to them.
+The top's flow timed the partitions through their timing views and not against these budgets, which is what the budget views below change.
+
+Budgets on the final layouts
+============================
+
+Two changes followed, neither of them a second rebudget. The partition's outputs are now constrained with the load range that the routed top really hangs on them, 1.7 fF for hold (``set_load -min``) and 30 fF for setup (``set_load -max``), the lightest and heaviest of its 1,280 output nets rounded outwards. And the top's flow times the partitions by budget views: the partition alone, in its own ``func`` constraints, gives the slack of every pin at SS and FF, and ``scripts/budget_liberty.py`` adds that slack to the pin's setup arcs and clock-to-output delays in the slow view, and to its hold arcs (taking it from the clock-to-output delays) in the fast view. At a partition pin the top then sees zero slack exactly where it meets the budget, so its repair keeps every group inside the budgets with no manual step. Sign-off and the hand-off use the real views.
+
+The flat timing script reports the budget slack of every group in every placement, the budget less the outside delay on the late side and the outside delay less the minimum on the early side, and fails on an overrun. On the final layouts of ``runs/ahb_move.rst`` (``make flat-timing``), the worst over both modes and both corners is:
+
+=================  ======================================  ======================================
+group              late budget slack (binding placement)   early budget slack (binding placement)
+=================  ======================================  ======================================
+symbols in valid   +66.0 (``u_sc3``, SS)                   +31.6 (``u_sc4``, FF)
+symbols in data    +45.5 (``u_sc3``, SS)                   +23.9 (``u_sc4``, FF)
+symbols out valid  +41.1 (``u_sc0``, SS)                   +66.3 (``u_sc3``, FF)
+symbols out data   +42.4 (``u_sc0``, SS)                   +42.3 (``u_sc3``, FF)
+frequency          +127.8 (``u_sc4``, SS)                  +55.1 (``u_sc2``, FF)
+phasor             +183.8 (``u_sc0``, SS)                  +40.7 (``u_sc5``, FF)
+configuration      +150.8 (``u_sc0``, SS)                  +37.4 (``u_sc1``, FF)
+status             +116.9 (``u_sc1``, SS)                  +31.4 (``u_sc7``, SS)
+reset              +127.9 (``u_sc4``, SS)                  +66.4 (``u_sc1``, FF)
+scan in            +91.1 (``u_sc7``, SS, shift)            +23.6 (``u_sc2``, FF)
+scan out           +140.9 (``u_sc4``, SS)                  +93.3 (``u_sc2``, FF)
+=================  ======================================  ======================================
+
+Every group now meets its budgets in all eight placements. The binding placements follow the floorplan:
+
+* The symbol inputs bind late in the far rows (row 3, ``u_sc3`` in the mirrored west column) and early in the near rows (row 0, ``u_sc4`` in R0). The symbol outputs bind the other way round, late in row 0 and early in row 3, because the output bank lies at the south edge.
+* Frequency, phasor, configuration and reset bind late in rows 0 and 3, farthest from the estimator at the spine middle, and early in rows 1 and 2, nearest to it.
+* Between the columns, the mirrored west one binds the symbol inputs, by 10 to 77 ps of late budget slack over its east twin in the same row. Its wires share the west channels with the scan and (in the north band) AHB-Lite wires from the west edge. On the control groups the two columns lie within 27 ps of each other, and neither binds every group.
+* The scan inputs bind late in ``u_sc7`` in ``shift``, the far east row from the west edge, and early in ``u_sc2``, whose chains enter at the middle channel beside it.
+
+The input bank and the symbol inputs' minimum. The input bank is clocked from an early tap, a branch of the hub outside the balancing of the partitions. At FF its registers see the clock about 130 ps before the port registers of ``u_sc4``, which sit behind the partition's own tree and root gate. Data launched by the bank therefore reaches a near row's pin early on the partition's clock, and with the short wire of row 0 the early outside delay fell to -18.0 ps before the change. The fast budget view asks for the 0 ps minimum at the pin, so hold repair now puts delay on the top's side of these paths, in the north band (for example one ``HB3xp67`` of 42 ps on ``sym_in_data[8]`` of ``u_sc4``). The top gained 528 delay cells in all for the five groups that were below their minimum.

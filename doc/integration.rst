@@ -16,6 +16,17 @@ clock         period      source and relation
 
 Symbols cross into and out of the block on ``core_clk`` with no synchronizer, so the equalizer and demapper must be clocked from the same source. In the ``shift`` mode both clock ports are driven by the tester at 10 ns.
 
+The insertion delay from each clock port to the registers, as the block's timing views give it for a 10 ps edge at the port, is:
+
+============  ====================  ====================  ====================
+clock         SS (min to max)       TT                    FF
+============  ====================  ====================  ====================
+``core_clk``  240 to 422 ps         187 to 322 ps         159 to 269 ps
+``hclk``      151 to 173 ps         111 to 128 ps         89 to 106 ps
+============  ====================  ====================  ====================
+
+The early end of ``core_clk`` is the banks' tap, the late end the partitions' registers behind their own trees. The chip's clock tree must balance the port to these figures (the views carry them as the clock pin's tree path), and the symbol port budgets below count from the mean arrival.
+
 Resets
 ======
 
@@ -107,23 +118,25 @@ The block has 70 chains of at most 700 flops, and no chain mixes clocks.
 6 + 8k + j              chain j of ``u_sc<k>`` (j, k 0-7)    ``core_clk``
 ======================  ===================================  ============
 
-``scan_out`` uses the same numbering. Synchronizer flops are not on any chain.
+``scan_out`` uses the same numbering. Synchronizer flops are not on any chain. Each partition chain holds 396 to 398 flops, and the top's own chains 420 to 528, so a shift of 528 cycles flushes every chain (``make scan-check``). ``scan_en`` must be 0 in ``func`` and 1 in ``shift``; it reaches every scan flop and every clock gate's test enable through a buffer tree at each level.
 
 Hand-off views
 ==============
 
-``make`` builds these views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition.
+``make`` builds these views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition. Each level's views can also be built alone.
 
-=====================  ======================================  ======================================================================
-view                   file                                    content
-=====================  ======================================  ======================================================================
-GDS                    ``build/marfa_cpr/final.gds``           the merged layout of the top, with the partitions inside
-LEF                    ``marfa_cpr.lef``                       the block abstract with signal pins and the supply pins (VDD, VSS) on the M9 straps
-Liberty                ``marfa_cpr_<corner>.lib``              one for each corner: slow (SS 0.63 V 100 C), typical (TT 0.7 V 25 C), fast (FF 0.77 V 0 C)
-netlist                ``marfa_cpr.v``                         the final gate-level Verilog of the top; the partition's is ``cpr_subcarrier.v``
-SPEF                   ``marfa_cpr_<corner>.spef``             extracted parasitics of the top for each corner, and of the partition likewise
-SDC                    ``marfa_cpr.sdc``                       the final constraints of the ``func`` mode; ``constraints/`` holds both modes
-=====================  ======================================  ======================================================================
+=========  ======================================  ===================================  ======================================================================
+view       file                                    make target                          content
+=========  ======================================  ===================================  ======================================================================
+GDS        ``build/marfa_cpr/final.gds``           ``gds-top`` (``gds``, partition)     the merged layout of the top, with the eight partitions' GDS inside
+LEF        ``marfa_cpr.lef``                       ``views-top`` (``views``)            the block abstract with signal pins and the supply pins (VDD, VSS) on the M9 straps
+Liberty    ``marfa_cpr_<corner>.lib``              ``views-top`` (``views``)            one for each corner: slow (SS 0.63 V 100 C), typical (TT 0.7 V 25 C), fast (FF 0.77 V 0 C)
+netlist    ``marfa_cpr.v``                         ``views-top`` (``views``)            the final gate-level Verilog; the partition's is ``cpr_subcarrier.v``
+SPEF       ``marfa_cpr_<corner>.spef``             ``views-top`` (``views``)            extracted parasitics for each corner, and of the partition likewise
+SDC        ``marfa_cpr.sdc``                       ``views-top`` (``views``)            the final constraints of the ``func`` mode; ``constraints/`` holds both modes by level
+=========  ======================================  ===================================  ======================================================================
+
+The partition's folder also holds ``cpr_subcarrier_slow_budget.lib`` and ``cpr_subcarrier_fast_budget.lib``. These are the budget views that the top's own flow times the partitions by, with every pin moved onto its budget (``doc/budgets.rst``). They are not hand-off views.
 
 Each Liberty view is written in a session with only its own corner loaded, from constraints without port drivers, so that a driver on a clock port is not counted into every arc. The models leave out the path exceptions that end on a clock (the bounds on the crossings between ``hclk`` and ``core_clk``), so they can be a little tighter than the block.
 
@@ -132,7 +145,9 @@ Timing inside each partition rests on the SRAM's typical-only view, derated by 1
 Power
 =====
 
-The IR-drop budget of the block assumes a bump pad of 16 um for each rail every 50 um in x and y over the whole block, with the VSS pads 25 um from the VDD pads (physical plan, IR drop). A sparser bump field needs the drop recomputed. The block's supply pins are VDD and VSS, with no power switching.
+The block's supply pins are VDD and VSS, with no power switching. They are the M9 straps of its power mesh: M8 straps run east to west and M9 straps north to south, 1.6 um wide on an 8 um pitch for each pair, joined down through M7 straps to each partition's M6 pins and to the top's own M5 and M6 grid. The chip's bumps land on the M9 straps.
+
+The IR-drop limit of 3% per rail is shared out as 0.5% inside each partition and 2.5% in the top. The top's share assumes a bump pad of 16 um for each rail every 50 um in x and y over the whole block, with the VSS pads 25 um from the VDD pads (physical plan, IR drop), and each SRAM at 1.2 mW. A sparser bump field needs the drop recomputed.
 
 Sign-off status
 ===============
