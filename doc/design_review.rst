@@ -90,13 +90,13 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - medium
      - Symbol, frequency and phasor ports get 75% of the period outside. The root gate's enable comes from registers only, and the input register is clocked ahead of the root gate.
      - * flat timing in all eight placements at both corners, before and after the rebudget
-     - run before and after the rebudget, every group met in all eight placements; the top exceeds the new budgets on six groups, which the partition's own slack covers (pending: ``partition_budget_overrun``)
+     - run before and after the rebudget and on the final layouts: every group meets its budgets in all eight placements at both corners, smallest budget slack +23.6 ps early and +41.1 ps late (``runs/ahb_move.rst``)
    * - R12
      - About 1,200 wires cross the spine at its middle, against about 820 usable vertical tracks beside the estimator and the AHB slave.
      - medium
      - Symbol buses run on M7 over their own column, with repeaters in the bands and channels. Channels are 10 um. The spine keeps the control, frequency and phasor wires.
      - * first top global route (overflow and congestion map)
-     - run, routed with no detailed-route violation; global routing still ends over capacity in the middle channel, and one trial build detoured there (``runs/rebudget_signoff.rst``)
+     - run, met: after the AHB move global routing ends 40 tracks over the adjusted capacity (1,715 before), detailed routing has no violation and no detour (``runs/ahb_move.rst``)
    * - R13
      - The locked cell ceilings (52,000 and 28,000) would pass netlists far above the planned size, and the 18-cycle loop bound has no locked goal.
      - high (as reported)

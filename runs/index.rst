@@ -21,4 +21,9 @@ rebudget, sign-off           partition  sign-off   +29.9     0         +8.2     
 rebudget, route              top        final      +8.7      0         +6.6        1,715     0    2,341       rebudget_signoff.rst
 rebudget, sign-off           top        sign-off   +4.0      0         +6.3        1,715     0    2,341       rebudget_signoff.rst
 flat timing after rebudget   both       flat       +8.7      0         +6.6                                   rebudget_signoff.rst
+loads 1.7 to 30 fF, route     partition  final      +20.9     0         +8.3        0         0    3,797       ahb_move.rst
+loads 1.7 to 30 fF, sign-off  partition  sign-off   +30.5     0         +8.2        0         0    3,797       ahb_move.rst
+AHB move, route              top        final      +11.0     0         +7.6        40        0    2,444       ahb_move.rst
+AHB move, sign-off           top        sign-off   +18.0     0         +7.3        40        0    2,444       ahb_move.rst
+flat timing, final layouts   both       flat       +11.0     0         +7.6                                   ahb_move.rst
 ===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================

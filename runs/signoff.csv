@@ -25,16 +25,16 @@ marfa_cpr,bench_load_end_ns,1714.5
 marfa_cpr,bench_load_start_ns,190.082
 marfa_cpr,bench_min_subcarrier_gbaud,4.251
 marfa_cpr,bench_port_gbaud,34.006
-marfa_cpr,cell_area_um2,2340.45
+marfa_cpr,cell_area_um2,2443.91
 marfa_cpr,core_area_um2,89398.4
 marfa_cpr,die_area_um2,90857.5
 marfa_cpr,excepted_endpoints,1232
 marfa_cpr,exceptions,8
-marfa_cpr,hold_slack_ns,0.006275
+marfa_cpr,hold_slack_ns,0.007276
 marfa_cpr,max_delays_ns,0.941
 marfa_cpr,period_ns,0.941
-marfa_cpr,power_mw,151.528
-marfa_cpr,setup_slack_ns,0.003976
-marfa_cpr,synth_cells,7113
+marfa_cpr,power_mw,151.821
+marfa_cpr,setup_slack_ns,0.017989
+marfa_cpr,synth_cells,7611
 marfa_cpr,timed_endpoints,17140
-marfa_cpr,wire_length_um,684502
+marfa_cpr,wire_length_um,753795
