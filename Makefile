@@ -621,10 +621,15 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 # partition first since the top's check of levels reads its verdict, and the project's own
 # checks. One whole run at a time.
 .PHONY: signoff
+# SIGNOFF_FLAGS=--release runs the release bars instead.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths
 signoff: partition top
-	signoff run signoff/$(PARTITION).toml -j 8 --out build/signoff/$(PARTITION)
-	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
-	$(MAKE) scan-check idle-ratio slvt-check flat-timing
+	@mkdir -p build/signoff
+	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
+	  | tee build/signoff/$(PARTITION).log
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) | tee build/signoff/$(TOP).log
+	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/signoff/own_checks.log
 
 
 # DOCUMENT PICTURES
