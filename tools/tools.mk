@@ -58,6 +58,10 @@ SIM_RUN = $(SIM) sim $(SIM_MODELS) $(1) --top $(2) --timescale 1ns/1ps --threads
 # modules are never tops, $(2) models, netlists and the generated bench last.
 SCAN_SIM = $(SIM) sim $(addprefix -v ,$(1)) $(2) --top scan_shift_tb --timescale 1ns/1ps -nospecify \
   --threads $(THREADS) --seed 1
+# Own tests on netlists, zero delay: $(1) cell libraries, whose modules are never tops,
+# $(2) sources with the bench last, $(3) bench top, $(4) plusargs.
+NETLIST_SIM = $(SIM) sim $(addprefix -v ,$(1)) $(SIM_MODELS) $(2) --top $(3) --timescale 1ns/1ps -nospecify \
+  --threads $(THREADS) +period_ns=0.941 $(4)
 # Two-state build of the top-level bench that dumps activity: $(1) build folder, $(2) sources.
 # Nets whose names start with an underscore are dumped too, as most netlist nets do.
 TRACE_BUILD = $(SIM) verilate --binary --timing --trace --trace-underscore --timescale 1ns/1ps \
