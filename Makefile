@@ -396,11 +396,11 @@ ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test
 OWN_DIR := build/own
 own-tests:
 	@mkdir -p $(OWN_DIR)
-	$(call SIM_RUN,$(TOP_RTL) tests/loop_latency_tb.sv,loop_latency_tb,) > $(OWN_DIR)/loop_latency.log 2>&1
+	$(call SIM_RUN,$(TOP_RTL) tests/loop_probes.sv tests/loop_latency_tb.sv,loop_latency_tb,) > $(OWN_DIR)/loop_latency.log 2>&1
 	@grep -E '^FIGURE' $(OWN_DIR)/loop_latency.log
 	$(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,) > $(OWN_DIR)/four_state.log 2>&1
 	@tail -n 1 $(OWN_DIR)/four_state.log
-	@if $(call SIM_RUN,$(TOP_RTL) tests/loop_latency_tb.sv,loop_latency_tb,+loop_bound=15) \
+	@if $(call SIM_RUN,$(TOP_RTL) tests/loop_probes.sv tests/loop_latency_tb.sv,loop_latency_tb,+loop_bound=15) \
 	    > $(OWN_DIR)/loop_latency_bad.log 2>&1; then echo "loop latency test passed a bound of 15"; exit 1; fi
 	@if $(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,+inject_x) \
 	    > $(OWN_DIR)/four_state_bad.log 2>&1; then echo "four-state test passed an unknown valid"; exit 1; fi
@@ -409,7 +409,8 @@ own-tests:
 # OWN SIGN-OFF CHECKS
 # Each check prints one PASS or FAIL line with its figure, and each -bad target fails if
 # its check passes a broken input. Scan and SLVT are checked at both levels.
-.PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad
+.PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad latency-netlist \
+        latency-netlist-bad
 CHECK_DIR := build/checks
 CHECK_LEVELS ?= partition top
 level_netlists = $(if $(filter top,$(1)),$(TOP_DIR)/final.v $(PART_DIR)/final.v,$(PART_DIR)/final.v)
@@ -417,7 +418,8 @@ level_top = $(if $(filter top,$(1)),$(TOP),$(PARTITION))
 level_design = $(if $(filter top,$(1)),design.json,designs/$(PARTITION).json)
 
 # A missing flow product stops a check with a FAIL line instead of rebuilding the layout.
-CHECK_INPUTS := $(PART_DIR)/final.v $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef $(TOP_DIR)/final.v
+CHECK_INPUTS := $(PART_DIR)/final.v $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef $(TOP_DIR)/final.v \
+  $(TOP_DIR)/final.odb $(TOP_DIR)/views/$(TOP)_typical.spef
 $(CHECK_INPUTS):
 	@echo "FAIL $@ is missing: build the layout first"; exit 1
 
@@ -462,53 +464,143 @@ scan-check-bad: $(CHECK_DIR)/cells.v $(PART_DIR)/final.v
 	fi
 
 # IDLE POWER
-# The top-level bench runs with u_sc0 replaced by the final netlist, and dumps its
-# activity. Each run is cut to its own window: the idle run from its first to its last
-# idle line, the workload from its first input to its last output.
+# The top-level bench runs on the final netlists of both levels and dumps the activity of
+# the whole subsystem. Each run is cut to its own window, the idle run from its first to
+# its last idle line and the workload from its first input to its last output, and into
+# one file for the top's own cells (dut.vcd) and one for each partition (u_sc<k>.vcd).
 POWER_DIR := $(CHECK_DIR)/power
-POWER_SOURCES := $(filter-out rtl/marfa_cpr.sv,$(TOP_RTL)) $(POWER_DIR)/marfa_cpr.sv $(POWER_DIR)/$(PARTITION)_gates.v \
-  $(CHECK_DIR)/cells.v $(SIM_MODELS) tb/marfa_cpr_tb.sv tests/power_trace.sv
+POWER_SOURCES := rtl/cpr_pkg.sv $(TOP_DIR)/final.v $(PART_DIR)/final.v $(CHECK_DIR)/cells.v $(SIM_MODELS) \
+  tb/marfa_cpr_tb.sv tests/power_trace.sv
+POWER_SCOPE := power_trace.bench.dut
+POWER_PARTS := u_sc0 u_sc1 u_sc2 u_sc3 u_sc4 u_sc5 u_sc6 u_sc7
 IDLE_LIMIT_PCT := 15
 window_idle := idle_start_ns idle_end_ns
 window_workload := load_start_ns load_end_ns
 
-$(POWER_DIR)/marfa_cpr.sv: rtl/marfa_cpr.sv
-	@mkdir -p $(dir $@)
-	sed 's/^\( *\)$(PARTITION) u_sc0 (/\1$(PARTITION)_gates u_sc0 (/' $< > $@.part
-	grep -q '$(PARTITION)_gates u_sc0' $@.part && mv $@.part $@
-
-$(POWER_DIR)/$(PARTITION)_gates.v: $(PART_DIR)/final.v
-	@mkdir -p $(dir $@)
-	sed 's/^module $(PARTITION) (/module $(PARTITION)_gates (/' $< > $@
-
 $(POWER_DIR)/obj/power_trace: $(POWER_SOURCES)
+	@mkdir -p $(POWER_DIR)
 	rm -rf $(POWER_DIR)/obj
 	$(call TRACE_BUILD,$(POWER_DIR)/obj,$(POWER_SOURCES)) > $(POWER_DIR)/build.log 2>&1
 
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/power_trace scripts/vcd_window.py $(wildcard tests/cases/idle/* tests/cases/workload/*)
+# Python takes about 25 minutes over the 6 GB of the workload's dump, so the cut is compiled.
+$(CHECK_DIR)/vcd_window: scripts/vcd_window.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -o $@ $<
+
+$(POWER_DIR)/%/dut.vcd: $(POWER_DIR)/obj/power_trace $(CHECK_DIR)/vcd_window \
+                        $(wildcard tests/cases/idle/* tests/cases/workload/*)
+	rm -rf $(POWER_DIR)/$* && mkdir -p $(POWER_DIR)/$*
 	$(call TRACE_RUN,$(POWER_DIR)/obj,+test=$* +vcd=$(POWER_DIR)/$*_full.vcd) > $(POWER_DIR)/$*.log 2>&1
 	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { echo "FAIL idle ratio: the $* run did not pass"; exit 1; }
-	python3 scripts/vcd_window.py $(POWER_DIR)/$*_full.vcd $@.part --scope power_trace.bench.dut.u_sc0 \
-	  --log $(POWER_DIR)/$*.log --start $(word 1,$(window_$*)) --end $(word 2,$(window_$*))
-	mv $@.part $@
+	$(CHECK_DIR)/vcd_window $(POWER_DIR)/$*_full.vcd --log $(POWER_DIR)/$*.log \
+	  --start $(word 1,$(window_$*)) --end $(word 2,$(window_$*)) --cut $(POWER_SCOPE) $(POWER_DIR)/$*/dut.vcd.part \
+	  $(foreach part,$(POWER_PARTS),--cut $(POWER_SCOPE).$(part) $(POWER_DIR)/$*/$(part).vcd --apart $(POWER_SCOPE).$(part)) \
+	  > $(POWER_DIR)/$*/window.log
+	mv $(POWER_DIR)/$*/dut.vcd.part $@
 	rm -f $(POWER_DIR)/$*_full.vcd
 
-# $(1) idle activity, $(2) log
-idle_power = BUILD_DIR=$(PART_DIR) POWER_SCOPE=u_sc0 IDLE_ACTIVITY=$(1) LOAD_ACTIVITY=$(POWER_DIR)/workload.vcd \
-  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) $(call PNR,scripts/idle_power.tcl,$(2)) > /dev/null; status=$$?; \
-  grep -E '^(PASS|FAIL)' $(2) || echo "FAIL idle ratio: no result in $(2)"; \
-  [ $$status -eq 0 ] && grep -q '^PASS' $(2)
+# Length of a run's window in ns, from the FIGURE lines of its log: $(1) run
+window_ns = $$(awk '$$1 == "FIGURE" { figure[$$2] = $$3 } \
+  END { printf "%.3f", figure["$(word 2,$(window_$(1)))"] - figure["$(word 1,$(window_$(1)))"] }' $(POWER_DIR)/$(1).log)
+IDLE_WINDOW = $(call window_ns,idle)
+LOAD_WINDOW = $(call window_ns,workload)
 
-idle-ratio: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef
-	@$(call idle_power,$(POWER_DIR)/idle.vcd,$(POWER_DIR)/idle_ratio.log)
+# Standard-cell power of one part in one run, from its own file in the run's activity folder.
+# $(1) level, $(2) build folder, $(3) scope, $(4) run, $(5) activity folder, $(6) window in ns,
+# $(7) output folder
+part_power = BUILD_DIR=$(2) POWER_LEVEL=$(1) POWER_SCOPE=$(3) POWER_RUN=$(4) POWER_ACTIVITY=$(5) \
+  POWER_WINDOW_NS="$(strip $(6))" POWER_TABLE=$(7)/power_$(4)_$(3).txt \
+  $(call PNR,scripts/idle_power.tcl,$(7)/power_$(4)_$(3).log) > /dev/null; status=$$?; \
+  if [ $$status -ne 0 ] || ! grep -q '^power of' $(7)/power_$(4)_$(3).log; then \
+    grep -E '^FAIL' $(7)/power_$(4)_$(3).log || echo "FAIL idle ratio: no result in $(7)/power_$(4)_$(3).log"; false; \
+  fi
 
-# The workload's own activity stands in for a run whose root gate never closes.
-idle-ratio-bad: $(POWER_DIR)/workload.vcd $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef
-	@if ( $(call idle_power,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/idle_ratio_bad.log) ); then \
-	  echo "idle ratio passed the workload as idle"; exit 1; \
-	else \
-	  echo "idle ratio failed the workload as idle, as it must"; \
-	fi
+# The top from its own database, which holds the partitions as macros, and each partition
+# from the partition's, in both runs, then the sum. $(1) idle folder, $(2) its window,
+# $(3) workload folder, $(4) its window, $(5) output folder
+idle_power = mkdir -p $(5) && rm -f $(5)/power_*.txt $(5)/idle_ratio.txt && \
+  ( $(call part_power,top,$(TOP_DIR),dut,idle,$(1),$(2),$(5)) ) && \
+  $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(PART_DIR),$(part),idle,$(1),$(2),$(5)) ) && ) \
+  ( $(call part_power,top,$(TOP_DIR),dut,workload,$(3),$(4),$(5)) ) && \
+  $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(PART_DIR),$(part),workload,$(3),$(4),$(5)) ) && ) \
+  python3 scripts/idle_ratio.py $(5)/power_*.txt --parts dut $(POWER_PARTS) --limit-pct $(IDLE_LIMIT_PCT) \
+    > $(5)/idle_ratio.txt; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(5)/idle_ratio.txt 2> /dev/null; [ $$status -eq 0 ]
+
+POWER_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/views/$(TOP)_typical.spef $(PART_DIR)/final.odb \
+  $(PART_DIR)/views/$(PARTITION)_typical.spef
+idle-ratio: $(POWER_DIR)/idle/dut.vcd $(POWER_DIR)/workload/dut.vcd $(POWER_INPUTS)
+	@$(call idle_power,$(POWER_DIR)/idle,$(IDLE_WINDOW),$(POWER_DIR)/workload,$(LOAD_WINDOW),$(POWER_DIR))
+
+# Five broken inputs, each of which must fail for its own reason. Four change the idle file
+# of u_sc3: cut after half its lines, with the second half of its signals left out, without
+# its last 6,000 lines, and without any change after its initial values. The fifth passes the
+# workload's activity as idle, as for a run whose root gates never close.
+POWER_BAD_DIR := $(POWER_DIR)/bad
+POWER_BAD_FILE := $(POWER_DIR)/idle/u_sc3.vcd
+
+# $(1) case, $(2) command that writes the bad u_sc3.vcd from $(POWER_BAD_FILE) to stdout
+bad_activity = mkdir -p $(POWER_BAD_DIR)/$(1)/activity && \
+  for file in $(POWER_DIR)/idle/*.vcd; do ln -sf $$(realpath $$file) $(POWER_BAD_DIR)/$(1)/activity/; done && \
+  rm $(POWER_BAD_DIR)/$(1)/activity/u_sc3.vcd && $(2) > $(POWER_BAD_DIR)/$(1)/activity/u_sc3.vcd
+
+# $(1) case, $(2) pattern of the expected FAIL line in the log of u_sc3
+bad_idle = if ( $(call idle_power,$(POWER_BAD_DIR)/$(1)/activity,$(IDLE_WINDOW),$(POWER_DIR)/workload,$(LOAD_WINDOW),$(POWER_BAD_DIR)/$(1)) ); then \
+    echo "idle ratio passed the $(1) file of u_sc3"; exit 1; fi; \
+  grep -q '$(2)' $(POWER_BAD_DIR)/$(1)/power_idle_u_sc3.log || { echo "idle ratio failed the $(1) file for another reason"; exit 1; }
+
+idle-ratio-bad: $(POWER_DIR)/idle/dut.vcd $(POWER_DIR)/workload/dut.vcd $(POWER_INPUTS)
+	@rm -rf $(POWER_BAD_DIR)
+	@$(call bad_activity,cut,head -n $$(( $$(wc -l < $(POWER_BAD_FILE)) / 2 )) $(POWER_BAD_FILE))
+	@$(call bad_idle,cut,^FAIL idle ratio: idle u_sc3: .* was not read)
+	@$(call bad_activity,half,awk -v total=$$(grep -c '^\$$var' $(POWER_BAD_FILE)) -f scripts/drop_signals.awk $(POWER_BAD_FILE))
+	@$(call bad_idle,half,^FAIL idle ratio: idle u_sc3: only .* of the pins)
+	@$(call bad_activity,short,head -n $$(( $$(wc -l < $(POWER_BAD_FILE)) - 6000 )) $(POWER_BAD_FILE))
+	@$(call bad_idle,short,^FAIL idle ratio: idle u_sc3: .* covers .* ns window)
+	@$(call bad_activity,still,sed '/^\$$end$$/$(comma)$$ { /^[01xzXZbBrR]/d; }' $(POWER_BAD_FILE))
+	@$(call bad_idle,still,^FAIL idle ratio: idle u_sc3: nothing toggles)
+	@if ( $(call idle_power,$(POWER_DIR)/workload,$(LOAD_WINDOW),$(POWER_DIR)/workload,$(LOAD_WINDOW),$(POWER_BAD_DIR)/load) ); then \
+	  echo "idle ratio passed the workload as idle"; exit 1; fi
+	@grep -q '^FAIL idle ratio: 100.0%' $(POWER_BAD_DIR)/load/idle_ratio.txt || \
+	  { echo "idle ratio failed the workload as idle, but not on its ratio"; exit 1; }
+	@echo "idle ratio failed the four broken files and the workload as idle, as it must"
+
+# NETLIST LATENCY
+# The loop latency test on the final netlists of both levels with zero-delay cells. Its
+# probes module is rewritten to name the netlist's flops, and a register that is not found
+# there stops the test.
+LATENCY_DIR := $(CHECK_DIR)/latency
+LATENCY_SOURCES := rtl/cpr_pkg.sv $(TOP_DIR)/final.v $(PART_DIR)/final.v $(LATENCY_DIR)/loop_probes.sv \
+  tests/loop_latency_tb.sv
+
+# $(1) partition netlist, $(2) output
+netlist_probes = python3 scripts/netlist_probes.py tests/loop_probes.sv $(TOP_DIR)/final.v $(1) --top $(TOP) \
+  --root loop_latency_tb.dut --output $(2)
+
+$(LATENCY_DIR)/loop_probes.sv: tests/loop_probes.sv scripts/netlist_probes.py $(TOP_DIR)/final.v $(PART_DIR)/final.v
+	@mkdir -p $(dir $@)
+	@$(call netlist_probes,$(PART_DIR)/final.v,$@)
+
+# $(1) plusargs, $(2) log
+latency_netlist = $(call NETLIST_SIM,$(CHECK_DIR)/cells.v,$(LATENCY_SOURCES),loop_latency_tb,$(1)) > $(2) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)' $(2) || echo "FAIL netlist latency: no verdict in $(2)"; \
+  [ $$status -eq 0 ] && [ $$(grep -c '^PASS' $(2)) -eq 2 ]
+
+latency-netlist: $(CHECK_DIR)/cells.v $(LATENCY_DIR)/loop_probes.sv
+	@$(call latency_netlist,,$(LATENCY_DIR)/latency.log)
+
+# Three broken inputs, each of which must fail: a loop bound of 15, a data-path bound of 20,
+# and a partition netlist in which bit 15 of the frequency word register has another name.
+latency-netlist-bad: $(CHECK_DIR)/cells.v $(LATENCY_DIR)/loop_probes.sv
+	@if ( $(call latency_netlist,+loop_bound=15,$(LATENCY_DIR)/latency_loop_bad.log) ); then \
+	  echo "netlist latency passed a loop bound of 15"; exit 1; fi
+	@if ( $(call latency_netlist,+data_bound=20,$(LATENCY_DIR)/latency_data_bad.log) ); then \
+	  echo "netlist latency passed a data-path bound of 20"; exit 1; fi
+	@sed 's/\\fw_q\[15\]\$$_/\\fw_q_renamed[15]$$_/' $(PART_DIR)/final.v > $(LATENCY_DIR)/renamed.v
+	@! cmp -s $(PART_DIR)/final.v $(LATENCY_DIR)/renamed.v
+	@if $(call netlist_probes,$(LATENCY_DIR)/renamed.v,$(LATENCY_DIR)/renamed_probes.sv); then \
+	  echo "netlist probes found a register that the netlist does not hold"; exit 1; fi
+	@echo "netlist latency failed both bounds and the renamed register, as it must"
 
 # SLVT SHARE
 SLVT_LIMIT_PCT := 35
@@ -623,7 +715,7 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release runs the release bars instead.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths
+OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths latency-netlist
 signoff: partition top
 	@mkdir -p build/signoff
 	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \

@@ -10,7 +10,9 @@ module loop_latency_tb;
 
   localparam real PI = 3.14159265358979;
   localparam real DRIVE_DELAY = 0.1;
-  localparam int STEADY_CYCLES = 60;
+  localparam int STEADY_CYCLES = 60;               // zero traffic ahead of each marked group
+  localparam int SEGMENT_CYCLES = 140;             // one marked group and the loop's settling
+  localparam int SUBCARRIERS = 8;
   localparam int MARKED_STEP = 2;                  // test phase that scores the marked symbol best
 
   // CLOCKS
@@ -48,44 +50,44 @@ module loop_latency_tb;
   wire          ahb_hresp;
   wire  [31:0]  ahb_hrdata;
   wire  [69:0]  scan_out;
-  logic         valid_0 = 1'b0;
-  logic [127:0] data_0 = 128'h0;
-  wire          out_valid_0;
-  wire  [127:0] out_data_0;
+  logic [SUBCARRIERS-1:0]        in_valid = '0;
+  logic [SUBCARRIERS-1:0][127:0] in_data = '0;
+  wire  [SUBCARRIERS-1:0]        out_valid;
+  wire  [SUBCARRIERS-1:0][127:0] out_data;
 
   marfa_cpr dut (
-    .sym_in_valid_0 (valid_0),
-    .sym_in_data_0  (data_0),
-    .sym_in_valid_1 (1'b0),
-    .sym_in_data_1  (128'h0),
-    .sym_in_valid_2 (1'b0),
-    .sym_in_data_2  (128'h0),
-    .sym_in_valid_3 (1'b0),
-    .sym_in_data_3  (128'h0),
-    .sym_in_valid_4 (1'b0),
-    .sym_in_data_4  (128'h0),
-    .sym_in_valid_5 (1'b0),
-    .sym_in_data_5  (128'h0),
-    .sym_in_valid_6 (1'b0),
-    .sym_in_data_6  (128'h0),
-    .sym_in_valid_7 (1'b0),
-    .sym_in_data_7  (128'h0),
-    .sym_out_valid_0(out_valid_0),
-    .sym_out_data_0 (out_data_0),
-    .sym_out_valid_1(),
-    .sym_out_data_1 (),
-    .sym_out_valid_2(),
-    .sym_out_data_2 (),
-    .sym_out_valid_3(),
-    .sym_out_data_3 (),
-    .sym_out_valid_4(),
-    .sym_out_data_4 (),
-    .sym_out_valid_5(),
-    .sym_out_data_5 (),
-    .sym_out_valid_6(),
-    .sym_out_data_6 (),
-    .sym_out_valid_7(),
-    .sym_out_data_7 (),
+    .sym_in_valid_0 (in_valid[0]),
+    .sym_in_data_0  (in_data[0]),
+    .sym_in_valid_1 (in_valid[1]),
+    .sym_in_data_1  (in_data[1]),
+    .sym_in_valid_2 (in_valid[2]),
+    .sym_in_data_2  (in_data[2]),
+    .sym_in_valid_3 (in_valid[3]),
+    .sym_in_data_3  (in_data[3]),
+    .sym_in_valid_4 (in_valid[4]),
+    .sym_in_data_4  (in_data[4]),
+    .sym_in_valid_5 (in_valid[5]),
+    .sym_in_data_5  (in_data[5]),
+    .sym_in_valid_6 (in_valid[6]),
+    .sym_in_data_6  (in_data[6]),
+    .sym_in_valid_7 (in_valid[7]),
+    .sym_in_data_7  (in_data[7]),
+    .sym_out_valid_0(out_valid[0]),
+    .sym_out_data_0 (out_data[0]),
+    .sym_out_valid_1(out_valid[1]),
+    .sym_out_data_1 (out_data[1]),
+    .sym_out_valid_2(out_valid[2]),
+    .sym_out_data_2 (out_data[2]),
+    .sym_out_valid_3(out_valid[3]),
+    .sym_out_data_3 (out_data[3]),
+    .sym_out_valid_4(out_valid[4]),
+    .sym_out_data_4 (out_data[4]),
+    .sym_out_valid_5(out_valid[5]),
+    .sym_out_data_5 (out_data[5]),
+    .sym_out_valid_6(out_valid[6]),
+    .sym_out_data_6 (out_data[6]),
+    .sym_out_valid_7(out_valid[7]),
+    .sym_out_data_7 (out_data[7]),
     .hclk           (hclk),
     .ahb_hresetn    (ahb_hresetn),
     .ahb_hsel       (ahb_hsel),
@@ -106,12 +108,19 @@ module loop_latency_tb;
   );
 
   // OBSERVED REGISTERS
-  wire [15:0] partition_word = dut.u_sc0.fw_q;
-  wire [13:0] accumulator = dut.u_sc0.u_freq_derotator.accumulator;
-  wire        marked_at_p1 = dut.u_sc0.u_freq_derotator.scaled_p1 != '0;
-  wire        phasor_valid = dut.u_sc0.phasor_valid;
-  wire [7:0]  phasor_im = dut.u_sc0.phasor_im;
-  wire [15:0] broadcast_word = dut.u_freq_estimator.freq_word;
+  // The probes module names them, by their RTL names or as the netlist's flops.
+  loop_probes probes ();
+
+  wire [SUBCARRIERS-1:0][15:0] partition_word = probes.partition_word;
+  wire [SUBCARRIERS-1:0][13:0] accumulator = probes.accumulator;
+  wire [SUBCARRIERS-1:0]       phasor_valid = probes.phasor_valid;
+  wire [SUBCARRIERS-1:0][7:0]  phasor_im = probes.phasor_im;
+  wire [15:0]                  broadcast_word = probes.broadcast_word;
+  logic [SUBCARRIERS-1:0]      marked_at_p1;
+
+  always_comb begin
+    for (int k = 0; k < SUBCARRIERS; k++) marked_at_p1[k] = probes.scaled_p1[k] != '0;
+  end
 
   // VERDICT
   int failures = 0;
@@ -182,20 +191,96 @@ module loop_latency_tb;
     return group;
   endfunction
 
+  // LOOP MEASUREMENT
+  // Zero symbols run on every subcarrier, and one marked group enters the subcarrier given. Every
+  // derotator then shows when the word that depends on it reaches its accumulator, as a change of
+  // the accumulator's step.
+  int first_in = -1;
+  int first_out [SUBCARRIERS];
+  int loop_latency = 0;
+
+  task automatic measure_loop(input int marked);
+    int marked_edge;
+    int phasor_edge;
+    int broadcast_edge;
+    int word_edge [SUBCARRIERS];
+    int use_edge [SUBCARRIERS];
+    int first_use;
+    int last_use;
+    logic [SUBCARRIERS-1:0][13:0] accumulator_before;
+    logic [SUBCARRIERS-1:0][13:0] step;
+    logic [SUBCARRIERS-1:0][13:0] step_before;
+    logic [SUBCARRIERS-1:0][15:0] word_before;
+    logic [15:0] broadcast_before;
+    logic [15:0] steady_word;
+    marked_edge = -1;
+    phasor_edge = -1;
+    broadcast_edge = -1;
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      word_edge[k] = -1;
+      use_edge[k] = -1;
+    end
+    steady_word = broadcast_word;
+    for (int cycle = 0; cycle < SEGMENT_CYCLES; cycle++) begin
+      in_valid = '1;
+      in_data = '0;
+      if (cycle == STEADY_CYCLES) in_data[marked] = marked_group();
+      if (first_in < 0) first_in = edge_count + 1;
+      accumulator_before = accumulator;
+      broadcast_before = broadcast_word;
+      word_before = partition_word;
+      @(negedge core_clk);
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        if (first_out[k] < 0 && out_valid[k] === 1'b1) first_out[k] = edge_count + 1;
+      end
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      if (marked_edge < 0 && marked_at_p1[marked]) marked_edge = edge_count;
+      if (marked_edge >= 0 && phasor_edge < 0 && phasor_valid[marked] && phasor_im[marked] != 8'h0) phasor_edge = edge_count;
+      if (marked_edge >= 0 && broadcast_edge < 0 && broadcast_word != broadcast_before) broadcast_edge = edge_count;
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        step[k] = 14'(accumulator[k] - accumulator_before[k]);
+        if (marked_edge >= 0 && word_edge[k] < 0 && partition_word[k] != word_before[k]) word_edge[k] = edge_count;
+        if (marked_edge >= 0 && use_edge[k] < 0 && step[k] != step_before[k]) use_edge[k] = edge_count;
+        step_before[k] = step[k];
+      end
+      if (cycle > 30 && cycle < STEADY_CYCLES && broadcast_word != steady_word) begin
+        fail($sformatf("the word moved during zero traffic ahead of u_sc%0d", marked));
+      end
+    end
+
+    if (marked_edge < 0) begin
+      fail($sformatf("the marked group never reached P1 of u_sc%0d", marked));
+      return;
+    end
+    first_use = -1;
+    last_use = -1;
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      if (use_edge[k] < 0) begin
+        fail($sformatf("the marked group of u_sc%0d never changed the step of derotator %0d", marked, k));
+        continue;
+      end
+      if (first_use < 0 || use_edge[k] < first_use) first_use = use_edge[k];
+      if (use_edge[k] > last_use) last_use = use_edge[k];
+    end
+    $display("marked group into P1 of u_sc%0d at edge %0d: phasor report +%0d, broadcast word +%0d, every partition word +%0d, accumulators +%0d to +%0d",
+             marked, marked_edge, phasor_edge - marked_edge, broadcast_edge - marked_edge, word_edge[0] - marked_edge,
+             first_use - marked_edge, last_use - marked_edge);
+    for (int k = 1; k < SUBCARRIERS; k++) begin
+      if (word_edge[k] != word_edge[0]) fail($sformatf("partition word of u_sc%0d changed at +%0d, u_sc0 at +%0d",
+                                                        k, word_edge[k] - marked_edge, word_edge[0] - marked_edge));
+    end
+    if (last_use >= 0 && last_use - marked_edge > loop_latency) loop_latency = last_use - marked_edge;
+  endtask
+
   // MAIN
   initial begin
     int loop_bound;
     int data_bound;
-    int first_in;
-    int first_out;
-    int marked_edge;
-    int phasor_edge;
-    int broadcast_edge;
-    int word_edge;
-    int use_edge;
-    logic [13:0] accumulator_before;
-    logic [15:0] broadcast_before;
-    logic [15:0] word_before;
+    int data_latency;
+    int data_failures;
+    int loop_failures;
+    bit loop_passed;
     if (!$value$plusargs("loop_bound=%d", loop_bound)) loop_bound = 18;
     if (!$value$plusargs("data_bound=%d", data_bound)) data_bound = 26;
 
@@ -206,53 +291,42 @@ module loop_latency_tb;
     ahb_hresetn = 1'b1;
     repeat (100) @(posedge core_clk);
     wait_running();
-    reg_write(REG_SC_ENABLE, 32'h01);
+    reg_write(REG_SC_ENABLE, 32'hFF);
     reg_write(REG_FREQ_INIT, 32'h0);
     reg_write(REG_LOOP_GAIN, 32'h4020);
     reg_write(REG_CTRL, 32'h3);
     wait_running();
 
-    // Steady traffic of zero symbols, then one marked group, then zeros again
-    first_in = -1;
-    first_out = -1;
-    marked_edge = -1;
-    phasor_edge = -1;
-    broadcast_edge = -1;
-    word_edge = -1;
-    use_edge = -1;
+    // A marked group on each subcarrier in turn
+    for (int k = 0; k < SUBCARRIERS; k++) first_out[k] = -1;
     @(posedge core_clk);
     #(DRIVE_DELAY);
-    for (int cycle = 0; cycle < 200; cycle++) begin
-      valid_0 = 1'b1;
-      data_0 = cycle == STEADY_CYCLES ? marked_group() : 128'h0;
-      if (first_in < 0) first_in = edge_count + 1;
-      accumulator_before = accumulator;
-      broadcast_before = broadcast_word;
-      word_before = partition_word;
-      @(negedge core_clk);
-      if (first_out < 0 && out_valid_0 === 1'b1) first_out = edge_count + 1;
-      @(posedge core_clk);
-      #(DRIVE_DELAY);
-      if (marked_edge < 0 && marked_at_p1) marked_edge = edge_count;
-      if (marked_edge >= 0 && phasor_edge < 0 && phasor_valid && phasor_im != 8'h0) phasor_edge = edge_count;
-      if (marked_edge >= 0 && broadcast_edge < 0 && broadcast_word != broadcast_before) broadcast_edge = edge_count;
-      if (marked_edge >= 0 && word_edge < 0 && partition_word != word_before) word_edge = edge_count;
-      if (marked_edge >= 0 && use_edge < 0 && accumulator != accumulator_before) use_edge = edge_count;
-      if (cycle < STEADY_CYCLES && cycle > 30 && broadcast_word != 16'h0) fail("the word moved during zero traffic");
-    end
-    valid_0 = 1'b0;
+    loop_failures = failures;
+    for (int marked = 0; marked < SUBCARRIERS; marked++) measure_loop(marked);
+    in_valid = '0;
+    if (loop_latency > loop_bound) fail($sformatf("frequency loop takes %0d cycles, over %0d", loop_latency, loop_bound));
+    loop_passed = failures == loop_failures;
 
-    if (first_out < 0) fail("no symbol came out");
-    else $display("FIGURE data_latency_cycles %0d", first_out - first_in);
-    if (first_out - first_in > data_bound) fail($sformatf("data path takes %0d cycles, over %0d", first_out - first_in, data_bound));
-    if (marked_edge < 0 || use_edge < 0) begin
-      fail("the marked group never changed the accumulator's step");
-    end else begin
-      $display("marked group into P1 at edge %0d, phasor report +%0d, broadcast word +%0d, partition word +%0d, accumulator +%0d",
-               marked_edge, phasor_edge - marked_edge, broadcast_edge - marked_edge, word_edge - marked_edge, use_edge - marked_edge);
-      $display("FIGURE loop_latency_cycles %0d", use_edge - marked_edge);
-      if (use_edge - marked_edge > loop_bound) fail($sformatf("frequency loop takes %0d cycles, over %0d", use_edge - marked_edge, loop_bound));
+    // Data path of every subcarrier, from the first input of the traffic
+    data_latency = 0;
+    data_failures = failures;
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      if (first_out[k] < 0) begin
+        fail($sformatf("no symbol came out of subcarrier %0d", k));
+      end else begin
+        $display("subcarrier %0d: data path %0d cycles", k, first_out[k] - first_in);
+        if (first_out[k] - first_in > data_latency) data_latency = first_out[k] - first_in;
+      end
     end
+    $display("FIGURE data_latency_cycles %0d", data_latency);
+    if (data_latency > data_bound) fail($sformatf("data path takes %0d cycles, over %0d", data_latency, data_bound));
+    $display("%s data-path latency: %0d cycles, bound %0d", failures == data_failures ? "PASS" : "FAIL",
+             data_latency, data_bound);
+
+    // Frequency loop from every partition's report to every derotator
+    $display("FIGURE loop_latency_cycles %0d", loop_latency);
+    $display("%s frequency-loop latency: %0d cycles, bound %0d", loop_passed ? "PASS" : "FAIL", loop_latency, loop_bound);
+
     if (failures == 0) $display("LOOP LATENCY PASS");
     else $display("LOOP LATENCY FAIL");
     if (failures != 0) $error("loop latency test failed");

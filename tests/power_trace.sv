@@ -1,4 +1,4 @@
-// Runs the top-level testbench and dumps the activity of partition u_sc0 for power.
+// Runs the top-level testbench and dumps the activity of the whole subsystem for power.
 module power_trace;
 
   marfa_cpr_tb bench ();
@@ -7,7 +7,7 @@ module power_trace;
     string path;
     if (!$value$plusargs("vcd=%s", path)) path = "activity.vcd";
     $dumpfile(path);
-    $dumpvars(0, bench.dut.u_sc0);
+    $dumpvars(0, bench.dut);
   end
 
 endmodule
