@@ -213,4 +213,4 @@ Leakage and idle power
 
 SLVT cells are at most 35% of the cells at each level, because of the module's leakage budget. Synthesis mixes RVT, LVT and SLVT, with RVT named first so that flops and clock buffers are RVT. The share is counted from every netlist. The routed netlists have 13.7% in the partition and 11.7% at the top (``make slvt-check``).
 
-Idle standard-cell power, with every input invalid and the registers programmed, must be at most 15% of full load. With the root gates closed, what still switches is the top trunk up to each root gate, each partition's free branch, the banks' valid flops, the status snapshots crossing to ``hclk``, and the AHB slave. Leakage counts in full, so SLVT use bears on this target too. The ratio comes from the idle run's activity against the workload's on the final netlists of both levels, the top's cells and all eight partitions' together. It is 1.8% (``make idle-ratio``, ``runs/idle_ratio_subsystem.rst``), and the partitions' free branches and the top's trunk take most of the idle power.
+Idle standard-cell power, with every input invalid and the registers programmed, must be at most 15% of full load. With the root gates closed, what still switches is the top trunk up to each root gate, each partition's free branch, the banks' valid flops, the status snapshots crossing to ``hclk``, and the AHB slave. Leakage counts in full, so SLVT use bears on this target too. The ratio comes from the idle run's activity against the workload's on the final netlists of both levels, the top's cells and all eight partitions' together. It is 1.7% on the final layouts (``make idle-ratio``, ``runs/idle_ratio_subsystem.rst``), and the partitions' free branches and the top's trunk take most of the idle power.

@@ -4,7 +4,7 @@ Idle ratio and latency of the assembled subsystem
 The idle target counts the standard cells of the whole subsystem, the top's own and those
 of all eight partitions. Until this run we measured it on one partition only, with ``u_sc0``
 as its netlist inside the RTL top, and the two latency bounds on RTL only. This run takes
-both to the final netlists of both levels. The idle ratio is 1.8% against a limit of 15%,
+both to the final netlists of both levels. The idle ratio is 1.7% against a limit of 15%,
 and the netlists keep the RTL's latencies, 21 cycles on the data path and 16 on the
 frequency loop.
 
@@ -25,6 +25,11 @@ What ran
   nine parts is judged against 15%.
 * ``make idle-ratio-bad``, ``make latency-netlist`` and ``make latency-netlist-bad``, each
   once, and ``make own-tests`` on RTL with the extended latency test.
+
+The scripts were written and their broken inputs run on copies of the layouts of
+``runs/rebudget_signoff.rst``. The figures below come from ``make idle-ratio
+latency-netlist`` on the final layouts of ``runs/ahb_move.rst``; on the earlier layouts the
+ratio was 1.8% (idle 3.020 mW, workload 171.258 mW).
 
 Logs are in ``build/checks/power`` (``idle.log``, ``workload.log``, ``power_<run>_<part>.log``,
 ``idle_ratio.txt``) and ``build/checks/latency``.
@@ -58,28 +63,28 @@ Results
 From ``build/checks/power/idle_ratio.txt``::
 
   part        idle mW  workload mW   ratio
-  dut           1.164       22.930    5.1%
-  u_sc0         0.232       18.537    1.3%
-  u_sc1         0.232       18.584    1.2%
-  u_sc2         0.232       18.605    1.2%
-  u_sc3         0.232       18.585    1.2%
-  u_sc4         0.232       18.467    1.3%
-  u_sc5         0.232       18.451    1.3%
-  u_sc6         0.232       18.500    1.3%
-  u_sc7         0.232       18.599    1.2%
-  total         3.020      171.258
-  PASS idle ratio: 1.8% (idle 3.020 mW, workload 171.258 mW of standard cells, top and 8 partitions at typical), limit 15%
+  dut           1.000       23.491    4.3%
+  u_sc0         0.231       18.516    1.2%
+  u_sc1         0.231       18.563    1.2%
+  u_sc2         0.231       18.585    1.2%
+  u_sc3         0.231       18.564    1.2%
+  u_sc4         0.231       18.446    1.3%
+  u_sc5         0.231       18.430    1.3%
+  u_sc6         0.231       18.479    1.3%
+  u_sc7         0.231       18.578    1.2%
+  total         2.851      171.652
+  PASS idle ratio: 1.7% (idle 2.851 mW, workload 171.652 mW of standard cells, top and 8 partitions at typical), limit 15%
 
 =========================  =====================  ===================
 figure                     before (``u_sc0``)     after (subsystem)
 =========================  =====================  ===================
-idle                       0.232 mW               3.020 mW
-workload                   18.525 mW              171.258 mW
-ratio                      1.3%                   1.8%
+idle                       0.232 mW               2.851 mW
+workload                   18.525 mW              171.652 mW
+ratio                      1.3%                   1.7%
 =========================  =====================  ===================
 
-``u_sc0`` alone gives the same 1.3% as before, and its workload power is within 0.1% of the
-earlier figure, which had the RTL top driving its pins. The top's own ratio is 5.1%, since
+``u_sc0`` alone gives 1.2%, and its workload power is within 0.1% of the earlier figure,
+which had the RTL top driving its pins. The top's own ratio is 4.3%, since
 its trunk runs at full rate whatever the traffic, and it raises the subsystem's ratio above
 that of any partition.
 
@@ -89,20 +94,20 @@ What switches at idle
 Standard-cell power by group, in mW. Each group holds its leakage. The partition rows are
 the sum over the eight instances.
 
-==========  ==============================  =====  ======  =======  ========
-level       group                           cells  idle    leakage  workload
-==========  ==============================  =====  ======  =======  ========
-top         ``core_clk`` trunk and taps     103    0.769   0.001    0.769
-top         ``hclk`` tree and flops         163    0.238   0.000    0.238
-top         other free ``core_clk`` flops   28     0.038   0.000    0.038
-top         bank valid flops                16     0.022   0.000    0.022
-top         clock gates                     19     0.008   0.000    0.047
-top         the rest                               0.089   0.043    21.816
-partitions  free branch buffers             112    1.011   0.000    1.011
-partitions  free branch flops               208    0.293   0.002    0.293
-partitions  root and input gates            16     0.006   0.000    0.040
-partitions  the rest                               0.546   0.546    146.985
-==========  ==============================  =====  ======  =======  ========
+==========  ==============================  ======  =======  ========
+level       group                           idle    leakage  workload
+==========  ==============================  ======  =======  ========
+top         ``core_clk`` trunk and taps     0.654   0.001    0.654
+top         ``hclk`` tree and flops         0.180   0.000    0.180
+top         other free ``core_clk`` flops   0.038   0.000    0.038
+top         bank valid flops                0.022   0.000    0.022
+top         clock gates                     0.008   0.000    0.050
+top         the rest                        0.097   0.051    22.547
+partitions  free branch buffers             1.011   0.000    1.011
+partitions  free branch flops               0.293   0.002    0.293
+partitions  root and input gates            0.006   0.000    0.040
+partitions  the rest                        0.540   0.540    146.817
+==========  ==============================  ======  =======  ========
 
 All groups but one are found from the clock nets of the routed databases. From each clock
 port (``core_clk``, and ``hclk`` at the top) the script walks the clock nets through buffers
@@ -114,12 +119,12 @@ the totals above.
 
 * The partitions' free branches take 1.31 mW, 0.164 mW in each: the 14 buffers of the free
   tree, the 26 flops on it and the root and input gates.
-* The top's trunk takes 0.769 mW, two thirds of the top's idle power. It drives the clock
+* The top's trunk takes 0.654 mW, two thirds of the top's idle power. It drives the clock
   pins of all eight partitions and the taps of both banks at full rate.
-* The ``hclk`` side takes 0.238 mW, because the slave's tree and flops run on the free
+* The ``hclk`` side takes 0.180 mW, because the slave's tree and flops run on the free
   fabric clock while the bus is idle.
 * The bank valid flops and the top's other free flops take 0.06 mW together.
-* Behind the closed gates only leakage is left: 0.068 mW in each partition and 0.043 mW at
+* Behind the closed gates only leakage is left: 0.068 mW in each partition and 0.051 mW at
   the top, beside 0.046 mW of switching in the rest of the top.
 
 Latency on the netlists
@@ -146,7 +151,8 @@ All 64 pairs of report and derotator take 16 cycles, and every subcarrier's data
 Broken inputs
 -------------
 
-Each check was run once on inputs that must fail, and failed for the expected reason::
+Each check was run once on inputs that must fail, on the earlier layouts, and failed for
+the expected reason::
 
   FAIL idle ratio: idle u_sc3: build/checks/power/bad/cut/activity/u_sc3.vcd was not read (STA-0800)
   FAIL idle ratio: idle u_sc3: only 45.2% of the pins have activity from build/checks/power/bad/half/activity/u_sc3.vcd
