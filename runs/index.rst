@@ -26,4 +26,5 @@ loads 1.7 to 30 fF, sign-off  partition  sign-off   +30.5     0         +8.2    
 AHB move, route              top        final      +11.0     0         +7.6        40        0    2,444       ahb_move.rst
 AHB move, sign-off           top        sign-off   +18.0     0         +7.3        40        0    2,444       ahb_move.rst
 flat timing, final layouts   both       flat       +11.0     0         +7.6                                   ahb_move.rst
+release 1.0, make signoff    both       sign-off   +18.0     0         +7.3        40        0    2,444       release_1.0.rst
 ===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
