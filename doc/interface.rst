@@ -77,18 +77,66 @@ offset  name                access  reset        fields
 Requests that meet
 ------------------
 
-=============================================  =================================================================================
-case                                           outcome
-=============================================  =================================================================================
-AHB write against a configuration capture      the captured word has the old value; the write leaves the configuration dirty, and the next transfer carries it
-status snapshot against a read                 the read returns the snapshot held at the start of its data phase, whole
-write then read of one register                the read returns the written value
-SRAM read and write of one address             never occurs (the read trails the write by 14 words of 64)
-configuration change in mid-traffic            applies in one core cycle to the next cycle entering P1 and the input bank; no cycle mixes old and new
-reset of either domain during a transfer       the core keeps the whole old word or loads the whole new one; the replay then brings it to the registers' values
-core reset in mid-traffic                      in-flight symbols are dropped, ``sym_out_valid_*`` is 0 until new symbols are accepted after ``READY``
-fabric reset in mid-traffic                    accepted symbols drain; input stops when the replay of ``RUN`` = 0 lands
-=============================================  =================================================================================
+Where two requests can meet on one register, one held word or one memory word, the outcome is fixed as below. The last column names the bench runs (``tb/runs.txt``) that cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - outcome
+     - bench runs
+   * - write and then read of one register, back to back
+     - The read returns the written value.
+     - ``registers``, ``reset_fabric``
+   * - read and then write of one register, back to back
+     - The read returns the value before the write.
+     - ``registers``
+   * - two writes of one register, back to back
+     - The second value stands.
+     - ``registers``
+   * - read of ``STATUS`` right behind a configuration write
+     - ``CFG_BUSY`` reads 1.
+     - ``registers``
+   * - status snapshot landing during a read
+     - The read returns the snapshot held at the start of its data phase, whole. No read returns an older snapshot than an earlier read did.
+     - ``registers``
+   * - write in the ``hclk`` cycle that captures the configuration word, the replay after either reset included
+     - The captured word has the old value. The write leaves the configuration dirty, so the next transfer carries it, and the core ends on the registers' values.
+     - ``registers``, ``reset_sweep``
+   * - write during a core reset
+     - The write is accepted, and the replay after the reset carries it.
+     - ``reset_sweep``
+   * - read of a status register during a core reset
+     - The read returns the last snapshot taken before the reset, because no snapshot is taken while the core is in reset.
+     - ``reset_sweep``
+   * - write of ``FREQ_INIT`` while an earlier write of it is crossing or loading
+     - Each transfer loads the word that it carries, in the order written. ``FREQ_WORD`` can show the earlier word for a time and ends on the last word written.
+     - ``freq_max_gain``
+   * - frequency load and a valid phasor sum in the same core cycle
+     - The load wins, and the loop continues from the loaded word.
+     - ``freq_max_gain``
+   * - configuration change in mid-traffic
+     - The change applies in one core cycle to the next cycle entering P1 and the input bank, and no cycle mixes old and new values.
+     - ``freq_max_gain``
+   * - SRAM read and write of one address
+     - Never occurs, because the read trails the write by 14 words of 64.
+     - every run with traffic
+   * - core reset in mid-traffic
+     - In-flight symbols are dropped, and ``sym_out_valid_*`` is 0 until new symbols are accepted after ``READY``.
+     - ``reset_core``
+   * - fabric reset in mid-traffic
+     - Accepted symbols drain, and the input stops when the replay of ``RUN`` = 0 lands.
+     - ``reset_fabric``
+   * - reset of either domain, or both, during a configuration transfer
+     - The core keeps the whole old word or loads the whole new one, and the replay then brings it to the registers' values.
+     - ``reset_sweep``
+   * - reset of either domain, or both, during a status transfer
+     - The status registers only ever hold whole snapshots. While the core runs, the snapshot that waits in it lands on the first ``hclk`` edge after a fabric reset is released, so a read in the first cycle after the release returns that snapshot.
+     - ``reset_sweep``, ``registers``
+   * - both resets together
+     - The outcome is that of a core reset followed by the replay of the reset values.
+     - ``reset_sweep``, ``registers``
 
 Partition (``cpr_subcarrier``)
 ==============================
@@ -115,4 +163,4 @@ port                   dir    width   function
 ``sym_out_data``       out    128     four derotated symbols
 =====================  =====  ======  ================================================================
 
-A group with ``sym_in_valid`` at 1 leaves the partition 19 cycles after it is sampled (P0 to P18).
+A group with ``sym_in_valid`` at 1 leaves the partition 19 cycles after it is sampled (P0 to P18). ``phasor_re`` and ``phasor_im`` are 0 in every cycle in which ``phasor_valid`` is 0.

@@ -89,5 +89,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement; the RTL declares the ports and ties the outputs low"
 
+# EXTRA BENCH
+# The gating bench watches every clock gate and the partitions' phasor ports from inside the design,
+# which the design's own bench may not do. It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "gating_tb"
+files = [
+  "rtl/cpr_sync.sv",
+  "rtl/cpr_reset_sync.sv",
+  "rtl/cpr_reset_ctrl.sv",
+  "rtl/cpr_input_bank.sv",
+  "rtl/cpr_output_bank.sv",
+  "rtl/cpr_freq_estimator.sv",
+  "rtl/cpr_config_sender.sv",
+  "rtl/cpr_config_receiver.sv",
+  "rtl/cpr_status_sender.sv",
+  "rtl/cpr_status_receiver.sv",
+  "rtl/cpr_ahb_slave.sv",
+  "rtl/marfa_cpr.sv",
+  "tests/gating_tb.sv",
+]
+plusargs = ["+seed=1 +partition_ports"]
+
 [power]
 workload = "test=workload"

@@ -160,5 +160,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement; the RTL declares the ports and ties the top's own outputs low"
 
+# EXTRA BENCH
+# The gating bench watches every clock gate from inside the design, which the design's own bench may
+# not do. It counts for coverage and mutants, but not at a release. The flattened top of the mutant
+# runs has no partition ports to watch.
+[[extra_bench]]
+top = "gating_tb"
+files = ["tests/gating_tb.sv"]
+plusargs = ["+seed=1"]
+
 [power]
 workload = "test=workload"

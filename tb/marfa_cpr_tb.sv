@@ -384,30 +384,57 @@ module marfa_cpr_tb;
     if (value !== expected) note_error($sformatf("%s: %s reads %h, expected %h", why, reg_name(address), value, expected));
   endtask
 
-  // Write then read of one register, back to back, starting at once.
-  task automatic write_then_read_now(input logic [11:0] address, input logic [31:0] value, output logic [31:0] rdata);
+  // A write and a read back to back, starting at once: the read's address phase meets the write's data phase.
+  task automatic write_then_read_other_now(input logic [11:0] write_address, input logic [31:0] value, input logic [11:0] read_address,
+                                           output logic [31:0] rdata);
     bit error;
-    bus_address(1'b1, 2'b10, 1'b1, address, 3'd2);
-    if (ahb_hreadyout !== 1'b1) note_error($sformatf("write of %s: address phase met hreadyout %b", reg_name(address), ahb_hreadyout));
+    bus_address(1'b1, 2'b10, 1'b1, write_address, 3'd2);
+    if (ahb_hreadyout !== 1'b1) note_error($sformatf("write of %s: address phase met hreadyout %b", reg_name(write_address), ahb_hreadyout));
     bus_edge();
-    bus_address(1'b1, 2'b10, 1'b0, address, 3'd2);
+    bus_address(1'b1, 2'b10, 1'b0, read_address, 3'd2);
     ahb_hwdata = value;
     @(negedge hclk);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-      note_error($sformatf("back-to-back write of %s ends with hreadyout %b hresp %b", reg_name(address), ahb_hreadyout, ahb_hresp));
-    end else if (is_rw(address)) begin
-      shadow[address[7:2]] = value & rw_mask(address);
+      note_error($sformatf("back-to-back write of %s ends with hreadyout %b hresp %b", reg_name(write_address), ahb_hreadyout, ahb_hresp));
+    end else if (is_rw(write_address)) begin
+      shadow[write_address[7:2]] = value & rw_mask(write_address);
     end
     bus_edge();
     bus_idle();
     ahb_hwdata = 32'h0;
-    bus_data_phase($sformatf("read of %s behind its write", reg_name(address)), rdata, error);
-    if (error) note_error($sformatf("read of %s behind its write answered ERROR", reg_name(address)));
+    bus_data_phase($sformatf("read of %s behind a write of %s", reg_name(read_address), reg_name(write_address)), rdata, error);
+    if (error) note_error($sformatf("read of %s behind a write of %s answered ERROR", reg_name(read_address), reg_name(write_address)));
+  endtask
+
+  task automatic write_then_read_now(input logic [11:0] address, input logic [31:0] value, output logic [31:0] rdata);
+    write_then_read_other_now(address, value, address, rdata);
   endtask
 
   task automatic write_then_read(input logic [11:0] address, input logic [31:0] value, output logic [31:0] rdata);
     bus_edge();
     write_then_read_now(address, value, rdata);
+  endtask
+
+  // A read and a write of one register back to back: the write's address phase meets the read's data phase.
+  task automatic read_then_write(input logic [11:0] address, input logic [31:0] value, output logic [31:0] rdata);
+    bus_edge();
+    bus_address(1'b1, 2'b10, 1'b0, address, 3'd2);
+    bus_edge();
+    bus_address(1'b1, 2'b10, 1'b1, address, 3'd2);
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) note_error($sformatf("read of %s ahead of its write did not end OKAY", reg_name(address)));
+    rdata = ahb_hrdata;
+    bus_edge();
+    bus_idle();
+    ahb_hwdata = value;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      note_error($sformatf("write of %s behind its read did not end OKAY", reg_name(address)));
+    end else if (is_rw(address)) begin
+      shadow[address[7:2]] = value & rw_mask(address);
+    end
+    bus_edge();
+    ahb_hwdata = 32'h0;
   endtask
 
   // Two writes back to back, the second address phase inside the first data phase.
@@ -804,6 +831,111 @@ module marfa_cpr_tb;
     check_core_copy("after the frequency load check");
   endtask
 
+  // CONFIGURATION IN TRAFFIC
+  // Zero groups on every subcarrier in every cycle keep a phasor sum valid in each cycle. Every sum is 0 once the
+  // estimates have reached index 0, so the closed loop holds its word, and a FREQ_INIT load always meets a valid
+  // sum and must still set the word. A second write of FREQ_INIT follows the first by 0 to LOAD_SPACINGS-1 hclk
+  // cycles, while the first is crossing or loading, and FREQ_WORD, read back to back meanwhile, must pass from
+  // the old word to the second in that order. Then half the subcarriers are disabled and enabled again, and each
+  // of their outputs must stop and restart exactly once while the others never stop.
+  localparam int LOAD_SPACINGS = 10;
+  localparam int LOAD_READS = 24;
+  localparam logic [7:0] HALF_ENABLED = 8'h0F;
+
+  task automatic configuration_in_traffic();
+    logic [31:0] words [3];
+    logic [31:0] value;
+    int step;
+    int zero_outputs;
+    int stops [SUBCARRIERS];
+    int starts [SUBCARRIERS];
+    bit last_valid [SUBCARRIERS];
+    bit running;
+    if (shadow_of(REG_SC_ENABLE)[7:0] !== 8'hFF) abort("the configuration check in traffic needs every subcarrier enabled");
+    reg_write(REG_CTRL, 32'h3);
+    wait_running("configuration in traffic");
+    core_cycles(FRESH_SNAPSHOT);
+
+    running = 1'b1;
+    zero_outputs = 0;
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      stops[k] = 0;
+      starts[k] = 0;
+      last_valid[k] = 1'b0;
+    end
+    idle_check = 1'b0;
+    fork
+      while (running) begin
+        core_edge();
+        for (int k = 0; k < SUBCARRIERS; k++) begin
+          in_valid[k] = 1'b1;
+          in_data[k] = 128'h0;
+        end
+        @(negedge core_clk);
+        for (int k = 0; k < SUBCARRIERS; k++) begin
+          if (out_valid[k] === 1'b1) begin
+            zero_outputs++;
+            if (out_data[k] !== 128'h0) note_error($sformatf("configuration in traffic: subcarrier %0d turns a zero group into %h", k, out_data[k]));
+          end
+          if (out_valid[k] === 1'b1 && !last_valid[k]) starts[k]++;
+          if (out_valid[k] !== 1'b1 && last_valid[k]) stops[k]++;
+          last_valid[k] = out_valid[k] === 1'b1;
+        end
+      end
+      begin
+        core_cycles(LATENCY + 2 * FRESH_SNAPSHOT);
+        reg_read(REG_FREQ_WORD, words[2]);
+        for (int spacing = 0; spacing < LOAD_SPACINGS; spacing++) begin
+          words[0] = words[2];
+          words[1] = {16'h0, ~words[0][15:0] ^ 16'(spacing)};
+          words[2] = {16'h0, words[1][15:0] ^ 16'h00FF};
+          if (spacing == 0) begin
+            write_pair(REG_FREQ_INIT, words[1], REG_FREQ_INIT, words[2]);
+          end else begin
+            reg_write(REG_FREQ_INIT, words[1]);
+            repeat (spacing - 1) bus_edge();
+            reg_write(REG_FREQ_INIT, words[2]);
+          end
+
+          step = 0;
+          for (int index = 0; index <= LOAD_READS; index++) begin
+            if (index < LOAD_READS) bus_address(1'b1, 2'b10, 1'b0, REG_FREQ_WORD, 3'd2);
+            else bus_idle();
+            if (index > 0) begin
+              @(negedge hclk);
+              value = ahb_hrdata;
+              if (value === words[2]) step = 2;
+              else if (value === words[1] && step <= 1) step = 1;
+              else if (value !== words[0] || step > 0) note_error($sformatf("loads %0d hclk cycles apart: FREQ_WORD read %0d is %h after step %0d of %h, %h, %h",
+                                                                            spacing, index, value, step, words[0], words[1], words[2]));
+            end
+            bus_edge();
+          end
+          wait_running("frequency loads in traffic");
+          core_cycles(FRESH_SNAPSHOT);
+          reg_expect(REG_FREQ_WORD, words[2], $sformatf("second of two FREQ_INIT writes %0d hclk cycles apart, in traffic", spacing));
+        end
+
+        reg_write(REG_SC_ENABLE, {24'h0, HALF_ENABLED});
+        wait_running("half the subcarriers disabled in traffic");
+        core_cycles(LATENCY + 10);
+        reg_write(REG_SC_ENABLE, 32'hFF);
+        wait_running("every subcarrier enabled again in traffic");
+        core_cycles(LATENCY + 10);
+        running = 1'b0;
+      end
+    join
+    drive_invalid();
+    core_cycles(LATENCY + 2);
+    idle_check = 1'b1;
+    if (zero_outputs == 0) note_error("configuration in traffic: no group came out");
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      if (starts[k] != (HALF_ENABLED[k] ? 1 : 2) || stops[k] != (HALF_ENABLED[k] ? 0 : 1)) begin
+        note_error($sformatf("configuration in traffic: the output of subcarrier %0d started %0d times and stopped %0d times", k, starts[k], stops[k]));
+      end
+    end
+  endtask
+
   // CORE RESET IN MID-TRAFFIC
   // Replays the loaded stimulus, asserts core_rst_n for exactly eight core cycles in its middle, reads a
   // register in the first hclk cycle after the release, and times READY with probe symbols. A probe group is
@@ -1120,19 +1252,8 @@ module marfa_cpr_tb;
 
       reg_write(REG_FREQ_INIT, {16'h0, word});
       repeat (offset) bus_edge();
-      fork
-        if (fabric) begin
-          ahb_hresetn = 1'b0;
-          repeat (RESET_CYCLES) bus_edge();
-          ahb_hresetn = 1'b1;
-        end
-        if (core) begin
-          #0.05 core_rst_n = 1'b0;
-          repeat (RESET_CYCLES) @(posedge core_clk);
-          #0.15 core_rst_n = 1'b1;
-        end
-      join
-      if (fabric) shadow_reset();
+      reset_domains(fabric, core);
+      if (fabric && !core) estimates_after_fabric_reset(why, est_lo);
       core_cycles(100);
       wait_running(why);
       core_cycles(FRESH_SNAPSHOT);
@@ -1155,6 +1276,157 @@ module marfa_cpr_tb;
       wait_running(why);
       core_cycles(FRESH_SNAPSHOT);
       check_core_copy({why, ", then a new FREQ_INIT"});
+    end
+
+    replay_write_sweep();
+    status_reset_sweep();
+  endtask
+
+  // STATUS RIGHT AFTER A FABRIC RESET
+  // The core keeps its snapshot request up through the fabric reset, so with the core running a whole snapshot
+  // lands on the first hclk edge after the release. Back-to-back reads of EST_LO from the first cycle after the
+  // release must all return the estimates that the fabric reset left in the core.
+  localparam int RELEASE_READS = 8;
+
+  task automatic estimates_after_fabric_reset(input string why, input logic [31:0] est_lo);
+    logic [31:0] value;
+    for (int index = 0; index <= RELEASE_READS; index++) begin
+      if (index < RELEASE_READS) bus_address(1'b1, 2'b10, 1'b0, REG_EST_LO, 3'd2);
+      else bus_idle();
+      if (index > 0) begin
+        @(negedge hclk);
+        value = ahb_hrdata;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || value !== est_lo) begin
+          note_error($sformatf("%s: read %0d of EST_LO after the release gives %h with hreadyout %b hresp %b, expected %h",
+                               why, index, value, ahb_hreadyout, ahb_hresp, est_lo));
+        end
+      end
+      bus_edge();
+    end
+  endtask
+
+  // RESETS OF EITHER DOMAIN OR BOTH
+  // The core reset lasts exactly eight core cycles and the fabric reset eight hclk cycles. The core reset falls
+  // 0.05 ns after the current time and the fabric reset at once, and each is released on its own clock.
+  task automatic reset_domains(input bit fabric, input bit core);
+    fork
+      if (fabric) begin
+        ahb_hresetn = 1'b0;
+        repeat (RESET_CYCLES) bus_edge();
+        ahb_hresetn = 1'b1;
+        shadow_reset();
+      end
+      if (core) begin
+        #0.05 core_rst_n = 1'b0;
+        repeat (RESET_CYCLES) @(posedge core_clk);
+        #0.15 core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // After a reset the registers read back what was written and the core runs on them. No symbols flow in the
+  // sweeps below, and each starts with a core reset, so the estimates and the phasor sum read 0.
+  task automatic check_after_reset(input string why);
+    core_cycles(100);
+    wait_running(why);
+    core_cycles(FRESH_SNAPSHOT);
+    for (logic [11:0] address = REG_CTRL; address <= REG_GAIN_HI; address += 4) reg_expect(address, shadow_of(address), why);
+    check_core_copy(why);
+    reg_expect(REG_EST_LO, 32'h0, why);
+    reg_expect(REG_EST_HI, 32'h0, why);
+    reg_expect(REG_PHASOR_SUM, 32'h0, why);
+    reg_expect(REG_STATUS, STATUS_RUNNING, why);
+  endtask
+
+  // WRITES DURING THE REPLAY
+  // A write of FREQ_INIT with a new word and a write of GAIN_LO, back to back, starting in each hclk cycle from
+  // the fall of a core reset until well after its replay has landed, and from the release of a fabric reset or
+  // of both. The writes are accepted whichever domain is in reset, and the core must end on the registers' values
+  // with the new word loaded, whichever transfer carried it. Where the writes start late enough, a read of STATUS
+  // while the core is still in reset must show the last snapshot taken before it.
+  localparam int CORE_REPLAY_OFFSETS = 18;
+  localparam int FABRIC_REPLAY_OFFSETS = 14;
+  localparam int STATUS_READ_EDGES = 3;     // hclk edges that one read takes
+
+  task automatic replay_write_sweep();
+    logic [15:0] word;
+    logic [31:0] gain;
+    logic [31:0] status;
+    string why;
+    bit fabric;
+    bit core;
+    int offset;
+    reg_write(REG_CTRL, 32'h1);
+    wait_running("replay sweep set-up");
+    for (int iteration = 0; iteration < CORE_REPLAY_OFFSETS + 2 * FABRIC_REPLAY_OFFSETS; iteration++) begin
+      if (iteration < CORE_REPLAY_OFFSETS) begin
+        offset = iteration;
+        fabric = 1'b0;
+        core = 1'b1;
+        why = $sformatf("writes %0d hclk cycles after a core reset fell", offset);
+      end else begin
+        offset = (iteration - CORE_REPLAY_OFFSETS) / 2;
+        fabric = 1'b1;
+        core = (iteration - CORE_REPLAY_OFFSETS) % 2 == 1;
+        why = $sformatf("writes %0d hclk cycles after %s released", offset, core ? "both resets" : "a fabric reset");
+      end
+      word = 16'h1357 + 16'(iteration * 16'h0111);
+      gain = 32'h3040_5060 + iteration;
+
+      bus_edge();
+      fork
+        reset_domains(fabric, core);
+        begin
+          if (fabric) @(posedge ahb_hresetn);
+          else @(negedge core_rst_n);
+          if (!fabric && offset >= STATUS_READ_EDGES) begin
+            reg_read(REG_STATUS, status);
+            if (core_rst_n !== 1'b0) abort("the read of STATUS during the core reset ended after it");
+            if (status[0] !== 1'b1 || status[2] !== 1'b1) note_error($sformatf("%s: STATUS reads %h during the reset, not the last snapshot before it", why, status));
+            repeat (offset - STATUS_READ_EDGES) bus_edge();
+          end else begin
+            repeat (offset) bus_edge();
+          end
+          write_pair(REG_FREQ_INIT, {16'h0, word}, REG_GAIN_LO, gain);
+        end
+      join
+      check_after_reset(why);
+      if (shadow_of(REG_FREQ_INIT) !== {16'h0, word}) note_error($sformatf("%s: FREQ_INIT shadow %h", why, shadow_of(REG_FREQ_INIT)));
+      if (fabric) begin
+        reg_write(REG_CTRL, 32'h1);
+        wait_running(why);
+      end
+    end
+  endtask
+
+  // RESETS ACROSS A STATUS TRANSFER
+  // A long core reset clears both handshakes, and the first snapshot after it is captured on the fifth core edge
+  // after the release, so its transfer runs at a known time. Each reset alone and both together then start in
+  // each of the STATUS_OFFSETS core cycles from the release, which spans the whole of that transfer.
+  localparam int STATUS_OFFSETS = 24;
+
+  task automatic status_reset_sweep();
+    string why;
+    bit fabric;
+    bit core;
+    int offset;
+    for (int iteration = 0; iteration < 3 * STATUS_OFFSETS; iteration++) begin
+      offset = iteration / 3;
+      fabric = iteration % 3 != 1;
+      core = iteration % 3 != 0;
+      why = $sformatf("%s %0d core cycles after a long core reset", fabric && core ? "both resets" : fabric ? "fabric reset" : "core reset", offset);
+
+      @(posedge core_clk);
+      #0.15 core_rst_n = 1'b0;
+      repeat (LONG_RESET_CYCLES) @(posedge core_clk);
+      #0.15 core_rst_n = 1'b1;
+      repeat (offset) @(posedge core_clk);
+      reset_domains(fabric, core);
+      check_after_reset(why);
+      if (fabric) begin
+        reg_write(REG_CTRL, 32'h1);
+        wait_running(why);
+      end
     end
   endtask
 
@@ -1219,6 +1491,66 @@ module marfa_cpr_tb;
     reg_expect(REG_CTRL, shadow_of(REG_CTRL), why);
   endtask
 
+  // READS ACROSS A STATUS LANDING
+  // Back-to-back reads of ACTIVE_CTRL and FREQ_WORD, alternating, while two transfers cross and their snapshots
+  // land. The pair of writes splits into two transfers, the first carrying FREQ_INIT with a load and the second
+  // SC_ENABLE, so ACTIVE_CTRL takes at most three values in that order and FREQ_WORD two. Each read must show one
+  // of them, never an older one than an earlier read, and no read of ACTIVE_CTRL may be older than the copy that
+  // loaded a word already read.
+  localparam int LANDING_READS = 48;
+
+  task automatic status_reads_across_landing();
+    logic [31:0] controls [3];
+    logic [31:0] words [2];
+    logic [31:0] value;
+    logic [11:0] address;
+    int control_step;
+    int word_step;
+    int step;
+    if (shadow_of(REG_CTRL)[0] !== 1'b0) abort("the landing check needs RUN at 0, so that the loop holds its word");
+    controls[0] = active_ctrl_of_shadow();
+    words[0] = shadow_of(REG_FREQ_INIT);
+    write_pair(REG_FREQ_INIT, {16'h0, ~words[0][15:0]}, REG_SC_ENABLE, {24'h0, ~shadow_of(REG_SC_ENABLE)[7:0]});
+    controls[2] = active_ctrl_of_shadow();
+    controls[1] = {controls[2][31:16], controls[0][15:0]};
+    words[1] = shadow_of(REG_FREQ_INIT);
+
+    control_step = 0;
+    word_step = 0;
+    for (int index = 0; index <= LANDING_READS; index++) begin
+      if (index < LANDING_READS) bus_address(1'b1, 2'b10, 1'b0, index % 2 ? REG_FREQ_WORD : REG_ACTIVE_CTRL, 3'd2);
+      else bus_idle();
+      if (index > 0) begin
+        address = index % 2 ? REG_ACTIVE_CTRL : REG_FREQ_WORD;
+        @(negedge hclk);
+        value = ahb_hrdata;
+        step = -1;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          note_error($sformatf("read %0d of %s across a landing did not end OKAY", index, reg_name(address)));
+        end else if (address == REG_ACTIVE_CTRL) begin
+          foreach (controls[candidate]) if (value === controls[candidate]) step = candidate;
+          if (step < control_step || step < word_step) begin
+            note_error($sformatf("read %0d across a landing: ACTIVE_CTRL reads %h after step %0d of the copy and %0d of the word", index, value, control_step, word_step));
+          end else begin
+            control_step = step;
+          end
+        end else begin
+          foreach (words[candidate]) if (value === words[candidate]) step = candidate;
+          if (step < word_step) begin
+            note_error($sformatf("read %0d across a landing: FREQ_WORD reads %h after step %0d of the copy and %0d of the word", index, value, control_step, word_step));
+          end else begin
+            word_step = step;
+          end
+        end
+      end
+      bus_edge();
+    end
+    if (control_step != 2 || word_step != 1) note_error($sformatf("%0d back-to-back reads saw only step %0d of the copy and %0d of the word", LANDING_READS, control_step, word_step));
+    wait_running("after the reads across a landing");
+    core_cycles(FRESH_SNAPSHOT);
+    check_core_copy("after the reads across a landing");
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] held;
@@ -1248,6 +1580,10 @@ module marfa_cpr_tb;
       end
       write_then_read(address, 32'h9669_C33C, value);
       if (value !== (32'h9669_C33C & rw_mask(address))) note_error($sformatf("back-to-back write and read of %s reads %h", reg_name(address), value));
+      held = shadow_of(address);
+      read_then_write(address, 32'h3CC3_6996, value);
+      if (value !== held) note_error($sformatf("read of %s ahead of a back-to-back write reads %h, expected the old %h", reg_name(address), value, held));
+      reg_expect(address, 32'h3CC3_6996 & rw_mask(address), "read after a read and a write back to back");
     end
 
     // CFG_BUSY while a transfer is in flight, then the core copy
@@ -1262,6 +1598,12 @@ module marfa_cpr_tb;
     wait_running("after configuration writes");
     core_cycles(FRESH_SNAPSHOT);
     check_core_copy("core copy of the registers");
+
+    // A read of STATUS right behind a configuration write already shows CFG_BUSY
+    bus_edge();
+    write_then_read_other_now(REG_CTRL, shadow_of(REG_CTRL), REG_STATUS, value);
+    if (value[1] !== 1'b1) note_error($sformatf("STATUS reads %h right behind a CTRL write, CFG_BUSY expected", value));
+    wait_running("after a rewrite of CTRL");
 
     // Read-only registers
     for (logic [11:0] address = REG_ID; address <= REG_ACTIVE_GAIN_HI; address += 4) begin
@@ -1336,6 +1678,7 @@ module marfa_cpr_tb;
     core_cycles(FRESH_SNAPSHOT);
     check_core_copy("core copy at the end");
 
+    status_reads_across_landing();
     both_resets_fabric_last();
   endtask
 
@@ -1352,7 +1695,7 @@ module marfa_cpr_tb;
       "workload", "amplitude", "freq_init", "freq_max_gain": watchdog_cycles = 10000;
       "gaps", "freq_min_gain", "scoring": watchdog_cycles = 12000;
       "reset_core", "reset_fabric": watchdog_cycles = 16000;
-      "reset_sweep": watchdog_cycles = 60000;
+      "reset_sweep": watchdog_cycles = 100000;
       default: watchdog_cycles = 8000;
     endcase
 
@@ -1363,6 +1706,7 @@ module marfa_cpr_tb;
       "freq_max_gain": begin
         run_single_case(test_name);
         check_frequency_load();
+        configuration_in_traffic();
       end
       "reset_core": run_reset_core();
       "reset_fabric", "scoring": run_segmented_case(test_name);
