@@ -27,4 +27,5 @@ AHB move, route              top        final      +11.0     0         +7.6     
 AHB move, sign-off           top        sign-off   +18.0     0         +7.3        40        0    2,444       ahb_move.rst
 flat timing, final layouts   both       flat       +11.0     0         +7.6                                   ahb_move.rst
 release 1.0, make signoff    both       sign-off   +18.0     0         +7.3        40        0    2,444       release_1.0.rst
+gate bench, mutants          both       sign-off                                                           testbench_gates.rst
 ===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
