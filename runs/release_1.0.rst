@@ -16,7 +16,10 @@ signed off.
 The top's final DEF from this run is byte for byte the one of the working build that
 ``runs/ahb_move.rst`` records, so the figures of that record hold for the release. The
 commits after 814bbfc that carry this record and the README change no file that the build
-or the checks read.
+or the checks read. Commit ad79076, later, adds checks to the testbench and a second bench
+of clock gates, which change the bench, coverage and mutant figures only
+(``runs/testbench_gates.rst``); the layouts and every other figure stay those of the
+release.
 
 Verdict lines
 -------------
