@@ -708,6 +708,57 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 	  echo "flat timing passed a budget that the far rows overrun"; exit 1; fi
 	@echo "flat timing failed the cut period, the cut parasitics and the cut budget, as it must"
 
+# CLOCK SKEW
+# Clock arrival at each partition's clock pin and registers, at the top's port registers
+# and at the spine's units, on the routed layouts of both levels in func at each corner.
+# Each run prints one PASS or FAIL line and writes its table to a folder of build/skew
+# named after the top's build folder. The limit on the skew between partitions is derived
+# in doc/physical.rst. Another top build is checked with TOP_DIR, or with SKEW_TOP_NETLIST
+# and skew_top_spef.
+.PHONY: clock-skew clock-skew-bad
+SKEW_LIMIT_PS := 25
+SKEW_CORNERS := slow fast
+SKEW_DIR := build/skew/$(notdir $(TOP_DIR))
+SKEW_TOP_NETLIST := $(TOP_DIR)/final.v
+skew_top_spef = $(TOP_DIR)/views/$(TOP)_$(1).spef
+
+# One corner, which prints its verdict into its log: $(1) corner, $(2) output folder,
+# $(3) top parasitics
+clock_skew = rm -f $(2)/clock_skew_$(1).log $(2)/clock_skew_$(1).txt; \
+  BUILD_DIR=$(PART_DIR) SKEW_CORNER=$(1) SKEW_DIR=$(2) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+  SKEW_SDC=constraints/$(TOP).func.sdc SKEW_TOP_NETLIST=$(SKEW_TOP_NETLIST) SKEW_TOP_SPEF=$(strip $(3)) \
+  SKEW_PART_NETLIST=$(PART_DIR)/final.v SKEW_PART_SPEF=$(PART_DIR)/views/$(PARTITION)_$(1).spef \
+  $(call PNR,scripts/clock_skew.tcl,$(2)/clock_skew_$(1).log) > /dev/null; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(2)/clock_skew_$(1).log || echo "FAIL clock skew $(1): no verdict in $(2)/clock_skew_$(1).log"; \
+  if grep -E '$(PNR_SDC_FAULTS)' $(2)/clock_skew_$(1).log; then \
+    echo "FAIL clock skew $(1): constraints that match nothing"; status=1; fi; \
+  [ $$status -eq 0 ] && grep -q '^PASS' $(2)/clock_skew_$(1).log
+
+clock-skew:
+	@mkdir -p $(SKEW_DIR); status=0; \
+	$(foreach corner,$(SKEW_CORNERS),( $(call clock_skew,$(corner),$(SKEW_DIR),$(call skew_top_spef,$(corner))) ) || status=1;) \
+	exit $$status
+
+# Two broken inputs, each of which must fail at both corners: the top's parasitics with the
+# clock net of row 3 (u_sc3 and u_sc7) ten times as long, its resistance and capacitance
+# both scaled as a detour would give them, and the top's parasitics missing.
+SKEW_BAD_DIR := build/skew/bad
+clock-skew-bad:
+	@rm -rf $(SKEW_BAD_DIR) && mkdir -p $(SKEW_BAD_DIR)/long $(SKEW_BAD_DIR)/missing
+	@$(foreach corner,$(SKEW_CORNERS),awk -v instance=u_sc3 -v pin=core_clk -v factor=10 -f scripts/stretch_net.awk \
+	  $(call skew_top_spef,$(corner)) > $(SKEW_BAD_DIR)/long/$(TOP)_$(corner).spef && ) true
+	@$(foreach corner,$(SKEW_CORNERS),\
+	  if ( $(call clock_skew,$(corner),$(SKEW_BAD_DIR)/long,$(SKEW_BAD_DIR)/long/$(TOP)_$(corner).spef) ); then \
+	    echo "clock skew passed a long clock net of row 3 at $(corner)"; exit 1; fi; \
+	  grep -q '^FAIL clock skew $(corner): partitions .* over the limit$$' $(SKEW_BAD_DIR)/long/clock_skew_$(corner).log || \
+	    { echo "clock skew failed the long clock net at $(corner) for another reason"; exit 1; };)
+	@$(foreach corner,$(SKEW_CORNERS),\
+	  if ( $(call clock_skew,$(corner),$(SKEW_BAD_DIR)/missing,$(SKEW_BAD_DIR)/missing/$(TOP)_$(corner).spef) ); then \
+	    echo "clock skew passed without the top's parasitics at $(corner)"; exit 1; fi; \
+	  grep -q '^FAIL clock skew $(corner): .* is missing$$' $(SKEW_BAD_DIR)/missing/clock_skew_$(corner).log || \
+	    { echo "clock skew failed without the top's parasitics at $(corner) for another reason"; exit 1; };)
+	@echo "clock skew failed the long clock net and the missing parasitics at both corners, as it must"
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the whole sign-off of each level, the
 # partition first since the top's check of levels reads its verdict, and the project's own
@@ -715,7 +766,7 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release runs the release bars instead.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths latency-netlist
+OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths latency-netlist clock-skew
 signoff: partition top
 	@mkdir -p build/signoff
 	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \

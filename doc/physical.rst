@@ -163,6 +163,27 @@ We aim the tap at about 300 ps at SS (estimate). The input bank shares it, becau
 
 The root gates move insertion delay between the partitions and the spine, and the frequency and phasor paths cross it. Hold there is judged in flat timing at FF.
 
+Skew between partitions
+-----------------------
+
+Five groups of words cross the spine in one cycle. The frequency word, configuration and reset leave registers at its middle (``u_freq_estimator``, ``u_config_receiver``, ``u_reset_ctrl``) for the port registers beside each partition's pins, and the phasor and status reports come back to ``u_freq_estimator`` and ``u_status_sender``. Their hold margin bounds how far apart the partitions' clocks may be.
+
+The partition's constraints give each of these ports a minimum budget of 0 ps from its mean clock arrival, and its own hold checks carry the 8 ps hold uncertainty. A word going in must therefore reach the pin no earlier than the partition's mean arrival. A word coming out leaves at least 8 ps after that arrival, so the top only has to keep its wire longer than the hold time of the spine register. Flat timing gives what the top has beyond this as the early outside delay of each pin. We move that figure to a partition clocked exactly with its spine unit, adding the partition's lag behind the unit for words going in and subtracting it for words coming out. The figures are at FF on the release 1.0 layouts, from ``make flat-timing`` and ``make clock-skew``, with the mean arrival of each partition's and unit's registers (ps):
+
+==============  =======  =============  ============================  ===============
+words           binding  early outside  partition lag behind unit     margin at zero
+==============  =======  =============  ============================  ===============
+configuration   u_sc1    37.4           243.0 - 222.1 = 20.9          58.3
+frequency word  u_sc2    55.1           235.0 - 231.2 = 3.8           58.9
+reset           u_sc2    69.7           235.0 - 229.5 = 5.5           75.2
+phasor          u_sc5    40.7           242.7 - 231.2 = 11.5          29.2
+status          u_sc0    54.0           248.0 - 224.8 = 23.2          30.8
+==============  =======  =============  ============================  ===============
+
+A partition that lags the spine spends the margin of the words going in, and one that leads it spends that of the words coming out. While the spine's registers sit within the partitions' spread, two partitions may therefore differ by the smaller margin, 29.2 ps. If each unit's least favourable register is taken in place of its mean, the words going in keep 48.6 ps and the words coming out 26.3 ps (the phasor of ``u_sc5`` against the estimator's earliest register at 228.3 ps), so we set the limit at 25 ps. ``make clock-skew`` fails where the mean register arrival or the clock pin arrival of two partitions differ by more, at SS or FF (``SKEW_LIMIT_PS`` in the Makefile).
+
+In the release 1.0 layouts the spine's units are 3.5 to 12.6 ps earlier than the earliest partition at FF, just outside the spread. The words going in cover that, since the latest partition lags ``u_config_receiver`` by 25.9 ps against at least 58.3 ps of margin. At SS the estimator is 7.8 ps later than the latest partition, where the words coming out have at least 48 ps. The check does not judge the spine's own offset, which flat timing covers. The layouts give 14.8 ps between partitions at SS and 13.3 ps at FF (``runs/clock_skew.rst``).
+
 Partition port budgets
 ======================
 

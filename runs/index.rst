@@ -28,4 +28,5 @@ AHB move, sign-off           top        sign-off   +18.0     0         +7.3     
 flat timing, final layouts   both       flat       +11.0     0         +7.6                                   ahb_move.rst
 release 1.0, make signoff    both       sign-off   +18.0     0         +7.3        40        0    2,444       release_1.0.rst
 gate bench, mutants          both       sign-off                                                           testbench_gates.rst
+clock skew, final layouts    both       flat                                                               clock_skew.rst
 ===========================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
