@@ -252,25 +252,54 @@ $(eval $(call layout_stage,$(TOP_DIR),flow/top,scan_stitch,place_global,$(TOP_FL
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,place_detail,scan_stitch,$(TOP_FLOW_INPUTS)))
 $(eval $(call layout_stage,$(TOP_DIR),flow/top,repair,place_detail,$(TOP_FLOW_INPUTS)))
 
+# CHECKED TOP BUILD
+# The own checks read the top in CHECK_TOP_DIR, simulate it with the RTL packages, bench,
+# tests and cases under CHECK_SOURCES (the checkout when empty) and take its clocks from
+# CHECK_DESIGN. This file builds only the top in TOP_DIR. Any other build, such as the
+# ECO's, is read as it stands: its checks take its final database, netlist and views, fail
+# where one is missing, and write under a folder of their own.
+CHECK_TOP_DIR := $(TOP_DIR)
+CHECK_SOURCES :=
+CHECK_DESIGN := design.json
+sources = $(addprefix $(if $(CHECK_SOURCES),$(patsubst %/,%,$(CHECK_SOURCES))/),$(1))
+ifeq ($(CHECK_TOP_DIR),$(TOP_DIR))
+CHECK_DIR := build/checks
+CHECK_TOP_LOGS := $(TOP_DIR)
+FLOORPLAN_TOP_STAGE :=
+FLOORPLAN_TOP_INPUTS := $(TOP_DIR)/repair.stamp
+TOP_PATHS_INPUTS := $(TOP_DIR)/views.stamp
+else
+CHECK_DIR := build/checks/$(notdir $(CHECK_TOP_DIR))
+CHECK_TOP_LOGS := $(CHECK_DIR)/top
+# Only the release flow leaves the placed database that the floorplan check was written
+# for, so another build is checked on its final one, with clock tree, fill and spare cells.
+FLOORPLAN_TOP_STAGE := final
+FLOORPLAN_TOP_INPUTS := $(CHECK_TOP_DIR)/final.odb | $(CHECK_TOP_LOGS)
+TOP_PATHS_INPUTS := $(CHECK_TOP_DIR)/final.odb $(foreach corner,slow fast,$(CHECK_TOP_DIR)/views/$(TOP)_$(corner).spef) \
+  | $(CHECK_TOP_LOGS)
+$(CHECK_TOP_LOGS):
+	@mkdir -p $@
+endif
+
 .PHONY: check-floorplan-top picture-top early
 place-top: $(TOP_DIR)/repair.stamp check-floorplan-top picture-top
 	@for stage in $(TOP_STAGES); do \
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
 	done | tee $(TOP_DIR)/timing_by_stage.txt
 
-check-floorplan-top: $(TOP_DIR)/repair.stamp
-	BUILD_DIR=$(TOP_DIR) $(call PNR,scripts/check_floorplan_top.tcl,$(TOP_DIR)/check_floorplan.log) \
+check-floorplan-top: $(FLOORPLAN_TOP_INPUTS)
+	$(if $(FLOORPLAN_TOP_STAGE),CHECK_STAGE=$(FLOORPLAN_TOP_STAGE) )BUILD_DIR=$(CHECK_TOP_DIR) $(call PNR,scripts/check_floorplan_top.tcl,$(CHECK_TOP_LOGS)/check_floorplan.log) \
 	  | grep -E '^(PASS|FAIL|all)'
 
 # Worst paths of the AHB-Lite ports, the held words between the two ends of the spine, the
 # hclk registers and the whole top, in each mode at each corner
 .PHONY: top-paths
-top-paths: $(TOP_DIR)/views.stamp
+top-paths: $(TOP_PATHS_INPUTS)
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  BUILD_DIR=$(TOP_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner \
-	    $(call PNR,scripts/top_paths.tcl,$(TOP_DIR)/paths_$${mode}_$$corner.log) > /dev/null || status=1; \
-	  grep -E '^(PATH|PASS|FAIL)' $(TOP_DIR)/paths_$${mode}_$$corner.log || \
+	  BUILD_DIR=$(CHECK_TOP_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	    $(call PNR,scripts/top_paths.tcl,$(CHECK_TOP_LOGS)/paths_$${mode}_$$corner.log) > /dev/null || status=1; \
+	  grep -E '^(PATH|PASS|FAIL)' $(CHECK_TOP_LOGS)/paths_$${mode}_$$corner.log || \
 	    { echo "FAIL top paths $$mode $$corner: no result"; status=1; }; \
 	done; done; \
 	exit $$status
@@ -339,6 +368,124 @@ top: place-top $(TOP_DIR)/final.stamp gds-top views-top picture-top-routed pictu
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(TOP_DIR)/$$stage.timing.txt)"; \
 	done | tee $(TOP_DIR)/timing_by_stage.txt
 
+# RELEASE 1.1: LOOP LOCK INDICATION
+# The change is an ECO on release 1.0's routed top, which the stages above rebuild as they
+# were. Its RTL and test change is eco/lock.patch, applied to a copy of the sources, and
+# the partition is not touched. The cones of the new and changed registers are taken from
+# the synthesized netlist of the patched RTL; every other cell of release 1.0 stays where
+# it was.
+LOCK := $(TOP)_lock
+LOCK_DIR := build/$(LOCK)
+LOCK_SRC := build/eco/src
+LOCK_PATCH := eco/lock.patch
+LOCK_COPIED := rtl model tb tests sim designs design.json
+LOCK_SOURCES := $(shell find $(LOCK_COPIED) -type f -not -name '*.pyc' 2>/dev/null | sort)
+LOCK_FLOW_INPUTS := flow/lock/settings.tcl $(TOP_FLOW_INPUTS)
+lock_design_files = $$(python3 -c 'import json, sys; print(" ".join("$(LOCK_SRC)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(LOCK_SRC)/design.json)
+
+# The patched copy, and its design description with paths from the project's root, which
+# the sign-off configuration of release 1.1 reads
+LOCK_DESIGN := build/eco/design.json
+$(LOCK_SRC)/patch.stamp: $(LOCK_PATCH) $(LOCK_SOURCES) scripts/relocate_design.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOCK_SRC)/rtl.hash,\
+	  rm -rf $(LOCK_SRC) && mkdir -p $(LOCK_SRC) && cp -r $(LOCK_COPIED) $(LOCK_SRC)/ && \
+	  patch -d $(LOCK_SRC) -p1 --no-backup-if-mismatch --quiet < $(LOCK_PATCH) && \
+	  python3 scripts/relocate_design.py $(LOCK_SRC)/design.json $(LOCK_SRC) $(LOCK_DESIGN) && \
+	  cat $(lock_design_files) | sha256sum > $(LOCK_SRC)/rtl.hash)
+
+lock-source: $(LOCK_SRC)/patch.stamp
+
+# Synthesis of the patched RTL, as release 1.0's top was synthesized. It reads the hash
+# of the patched RTL alone, so that a change of the benches or cases does not redo it.
+$(LOCK_SRC)/rtl.hash: $(LOCK_SRC)/patch.stamp
+
+$(LOCK_DIR)/synth.stamp: $(LOCK_SRC)/rtl.hash $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) $(FLOW_COMMON) \
+                        scripts/flatten_units.tcl FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOCK_DIR)/synth.v,\
+	  rm -rf $(LOCK_DIR)/units && mkdir -p $(LOCK_DIR)/units && \
+	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(LOCK_DIR)/units SYNTH_RTL="$(lock_design_files)" SYNTH_LIBS="$(TOP_LIBS)" \
+	  SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	  SYNTH_BLACKBOX="$(PARTITION)" SYNTH_KEEP="$(SYNC_MODULES) $(TOP_UNITS)" \
+	  $(SYNTH) > $(LOCK_DIR)/synth.log 2>&1 && \
+	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(LOCK_DIR)/synth.log && \
+	  UNITS_IN=$(LOCK_DIR)/units/synth.v UNITS_OUT=$(LOCK_DIR)/synth.v UNITS_SYNCHRONIZERS="$(SYNC_MODULES)" \
+	    UNITS="$(TOP_UNITS)" yosys -q -c scripts/flatten_units.tcl > $(LOCK_DIR)/flatten_units.log 2>&1 && \
+	  python3 scripts/cell_report.py $(LOCK_DIR)/synth.v | tee $(LOCK_DIR)/synth.summary.txt)
+
+# The patch for the layout: changed endpoints, new registers and the cells of the changed
+# cones, with the nets of release 1.0 that they reuse
+$(LOCK_DIR)/patch.stamp: $(LOCK_DIR)/synth.stamp $(TOP_DIR)/synth.stamp $(TOP_DIR)/final.stamp scripts/eco_cones.py \
+                        scripts/cone_compare.py scripts/netlist.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOCK_DIR)/eco_patch.tcl,\
+	  rm -rf $(LOCK_DIR)/compare && mkdir -p $(LOCK_DIR)/compare && \
+	  python3 scripts/cone_compare.py $(TOP_DIR)/synth.v $(LOCK_DIR)/synth.v $(LOCK_DIR)/compare \
+	    > $(LOCK_DIR)/compare/compare.log && \
+	  python3 scripts/eco_cones.py --new $(LOCK_DIR)/synth.v --old $(TOP_DIR)/synth.v --routed $(TOP_DIR)/final.v \
+	    --top $(TOP) --hierarchy $(SYNC_MODULES) --lef $(filter-out $(PLATFORM_DIR)/lef/asap7_tech%,$(TOP_LEFS)) \
+	    --compare $(LOCK_DIR)/compare/cone_diff.json --tcl $(LOCK_DIR)/eco_patch.tcl --json $(LOCK_DIR)/eco_patch.json \
+	    | tee $(LOCK_DIR)/eco_patch.log)
+
+# Edit, place and route the change; repair what it adds; fill and write
+$(eval $(call layout_stage,$(LOCK_DIR),flow/lock,edit,patch,$(LOCK_FLOW_INPUTS) $(TOP_DIR)/final.stamp))
+$(eval $(call layout_stage,$(LOCK_DIR),flow/lock,repair,edit,$(LOCK_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LOCK_DIR),flow/lock,final,repair,$(LOCK_FLOW_INPUTS) flow/top/final.tcl))
+
+$(LOCK_DIR)/gds.stamp: $(LOCK_DIR)/final.stamp $(PART_DIR)/gds.stamp flow/partition/gds.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOCK_DIR)/final.gds,\
+	  python3 flow/partition/gds.py $(LOCK_DIR)/final.def $(LOCK_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    'fakeregfile_*' $(TOP_LEFS) -- $(PART_CELL_GDS) $(PART_DIR)/final.gds > $(LOCK_DIR)/gds.log 2>&1)
+
+$(eval $(call views_stage,$(LOCK_DIR),flow/top,$(TOP),$(LOCK_FLOW_INPUTS)))
+
+# The cells that the edit stage removes are the exceptions of the [frozen] table, in a file
+# that the configuration includes. lock-frozen writes it; lock-frozen-check fails where the
+# committed file and the build differ.
+LOCK_FROZEN := signoff/$(LOCK).frozen.toml
+.PHONY: lock-frozen lock-frozen-check
+lock-frozen: $(LOCK_DIR)/edit.stamp
+	python3 scripts/frozen_except.py $(LOCK_DIR)/lock_removed.txt $(LOCK_FROZEN)
+
+lock-frozen-check: $(LOCK_DIR)/edit.stamp
+	python3 scripts/frozen_except.py $(LOCK_DIR)/lock_removed.txt $(LOCK_FROZEN) --check
+
+# The partition's GDS and views must stay those of release 1.0. Their digests, the GDS
+# without its dates, are recorded in runs/partition_release_1.0.sha256 (partition-digest,
+# from the partition that release 1.0's sources build), and partition-unchanged compares.
+PART_HANDOFF := $(PART_DIR)/final.gds $(PART_DIR)/views/$(PARTITION).lef \
+  $(foreach corner,slow typical fast,$(PART_DIR)/views/$(PARTITION)_$(corner).lib $(PART_DIR)/views/$(PARTITION)_$(corner).spef) \
+  $(PART_DIR)/views/$(PARTITION).v $(PART_DIR)/views/$(PARTITION).sdc
+PART_DIGEST := runs/partition_release_1.0.sha256
+.PHONY: partition-digest partition-unchanged partition-unchanged-bad
+partition-digest: $(PART_DIR)/gds.stamp $(PART_DIR)/views.stamp
+	python3 scripts/partition_digest.py $(PART_HANDOFF) --write $(PART_DIGEST)
+
+partition-unchanged:
+	@python3 scripts/partition_digest.py $(PART_HANDOFF) --against $(PART_DIGEST)
+
+# The partition's slow view with one table entry changed in its second decimal must fail.
+partition-unchanged-bad:
+	@mkdir -p build/checks/digest_bad
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  quote = chr(34); \
+	  open(sys.argv[2], "w").write(re.sub("values[(]" + quote + r"(\d+)[.](\d)", "values(" + quote + r"\1.\g<2>1", text, count=1))' \
+	  $(PART_DIR)/views/$(PARTITION)_slow.lib build/checks/digest_bad/$(PARTITION)_slow.lib
+	@! cmp -s $(PART_DIR)/views/$(PARTITION)_slow.lib build/checks/digest_bad/$(PARTITION)_slow.lib
+	@sed 's#$(PART_DIR)/views/$(PARTITION)_slow.lib#build/checks/digest_bad/$(PARTITION)_slow.lib#' $(PART_DIGEST) \
+	  > build/checks/digest_bad/record.sha256
+	@if python3 scripts/partition_digest.py $(subst $(PART_DIR)/views/$(PARTITION)_slow.lib,build/checks/digest_bad/$(PARTITION)_slow.lib,$(PART_HANDOFF)) \
+	    --against build/checks/digest_bad/record.sha256; then echo "the digest passed a changed view"; exit 1; fi
+	@echo "the digest failed the changed view, as it must"
+
+.PHONY: lock lock-source picture-lock
+picture-lock: $(LOCK_DIR)/final.stamp
+	BUILD_DIR=$(LOCK_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture_routed.tcl \
+	  > $(LOCK_DIR)/picture_routed.log 2>&1
+
+lock: $(LOCK_DIR)/gds.stamp $(LOCK_DIR)/views.stamp picture-lock
+	@for stage in edit repair final; do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(LOCK_DIR)/$$stage.timing.txt)"; \
+	done | tee $(LOCK_DIR)/timing_by_stage.txt
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of both levels on their placed layouts. Both run, and
 # the target fails if either does.
@@ -372,20 +519,27 @@ early-ci: $(TOP_DIR)/synth.stamp $(PART_DIR)/place_detail.stamp
 	echo "$(TOP): $$(tail -1 build/signoff/ci_$(TOP).early.log)"; \
 	exit $$status
 
-# Each sign-off run gets a folder of its own, since a run empties its folder first.
+# Each sign-off run gets a folder of its own, since a run empties its folder first. The
+# partition, release 1.0's top and the top of release 1.1 (the patched copy) run side by side.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-signoff-function:
-	@mkdir -p build/signoff; status=0; \
-	for run in "$(PARTITION)" "$(TOP) -D views=build/no_views"; do \
+SIGNOFF_CI_RUNS := "$(PARTITION)" "$(TOP) -D views=build/no_views" "$(LOCK) -D views=build/no_views"
+signoff-function: $(LOCK_SRC)/patch.stamp
+	@mkdir -p build/signoff; pids=""; \
+	for run in $(SIGNOFF_CI_RUNS); do \
 	  set -- $$run; level=$$1; shift; \
 	  signoff run signoff/$$level.toml --only $(SIGNOFF_CI) -j $(THREADS) "$$@" \
-	    --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$level.log; \
+	    --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(PARTITION) $(TOP) $(LOCK); do \
+	  echo "$$level:"; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$level.log; \
 	done; \
 	exit $$status
 
-model-test:
+# The model's tests, of release 1.0 and of the patched copy
+model-test: $(LOCK_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider model/tests
+	python3 -m pytest -q -p no:cacheprovider $(LOCK_SRC)/model/tests
 
 ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests
 
@@ -411,15 +565,17 @@ own-tests:
 # its check passes a broken input. Scan and SLVT are checked at both levels.
 .PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad latency-netlist \
         latency-netlist-bad
-CHECK_DIR := build/checks
 CHECK_LEVELS ?= partition top
-level_netlists = $(if $(filter top,$(1)),$(TOP_DIR)/final.v $(PART_DIR)/final.v,$(PART_DIR)/final.v)
+level_netlists = $(if $(filter top,$(1)),$(CHECK_TOP_DIR)/final.v $(PART_DIR)/final.v,$(PART_DIR)/final.v)
 level_top = $(if $(filter top,$(1)),$(TOP),$(PARTITION))
-level_design = $(if $(filter top,$(1)),design.json,designs/$(PARTITION).json)
+level_design = $(if $(filter top,$(1)),$(CHECK_DESIGN),designs/$(PARTITION).json)
 
 # A missing flow product stops a check with a FAIL line instead of rebuilding the layout.
-CHECK_INPUTS := $(PART_DIR)/final.v $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef $(TOP_DIR)/final.v \
-  $(TOP_DIR)/final.odb $(TOP_DIR)/views/$(TOP)_typical.spef
+CHECK_INPUTS := $(PART_DIR)/final.v $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef \
+  $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.odb $(CHECK_TOP_DIR)/views/$(TOP)_typical.spef
+ifneq ($(CHECK_TOP_DIR),$(TOP_DIR))
+CHECK_INPUTS += $(foreach corner,slow fast,$(CHECK_TOP_DIR)/views/$(TOP)_$(corner).spef)
+endif
 $(CHECK_INPUTS):
 	@echo "FAIL $@ is missing: build the layout first"; exit 1
 
@@ -469,8 +625,8 @@ scan-check-bad: $(CHECK_DIR)/cells.v $(PART_DIR)/final.v
 # its last idle line and the workload from its first input to its last output, and into
 # one file for the top's own cells (dut.vcd) and one for each partition (u_sc<k>.vcd).
 POWER_DIR := $(CHECK_DIR)/power
-POWER_SOURCES := rtl/cpr_pkg.sv $(TOP_DIR)/final.v $(PART_DIR)/final.v $(CHECK_DIR)/cells.v $(SIM_MODELS) \
-  tb/marfa_cpr_tb.sv tests/power_trace.sv
+POWER_SOURCES := $(call sources,rtl/cpr_pkg.sv) $(CHECK_TOP_DIR)/final.v $(PART_DIR)/final.v $(CHECK_DIR)/cells.v \
+  $(SIM_MODELS) $(call sources,tb/marfa_cpr_tb.sv tests/power_trace.sv)
 POWER_SCOPE := power_trace.bench.dut
 POWER_PARTS := u_sc0 u_sc1 u_sc2 u_sc3 u_sc4 u_sc5 u_sc6 u_sc7
 IDLE_LIMIT_PCT := 15
@@ -487,10 +643,19 @@ $(CHECK_DIR)/vcd_window: scripts/vcd_window.cpp
 	@mkdir -p $(dir $@)
 	g++ -O2 -std=c++17 -o $@ $<
 
+# The bench reads its cases from tests/cases under the folder it runs in, so a run on other
+# sources starts in their folder. $(1) run
+ifeq ($(CHECK_SOURCES),)
+power_run = $(call TRACE_RUN,$(POWER_DIR)/obj,+test=$(1) +vcd=$(POWER_DIR)/$(1)_full.vcd)
+else
+power_run = ( cd $(CHECK_SOURCES) && \
+  $(call TRACE_RUN,$(abspath $(POWER_DIR))/obj,+test=$(1) +vcd=$(abspath $(POWER_DIR))/$(1)_full.vcd) )
+endif
+
 $(POWER_DIR)/%/dut.vcd: $(POWER_DIR)/obj/power_trace $(CHECK_DIR)/vcd_window \
-                        $(wildcard tests/cases/idle/* tests/cases/workload/*)
+                        $(wildcard $(call sources,tests/cases/idle/* tests/cases/workload/*))
 	rm -rf $(POWER_DIR)/$* && mkdir -p $(POWER_DIR)/$*
-	$(call TRACE_RUN,$(POWER_DIR)/obj,+test=$* +vcd=$(POWER_DIR)/$*_full.vcd) > $(POWER_DIR)/$*.log 2>&1
+	$(call power_run,$*) > $(POWER_DIR)/$*.log 2>&1
 	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { echo "FAIL idle ratio: the $* run did not pass"; exit 1; }
 	$(CHECK_DIR)/vcd_window $(POWER_DIR)/$*_full.vcd --log $(POWER_DIR)/$*.log \
 	  --start $(word 1,$(window_$*)) --end $(word 2,$(window_$*)) --cut $(POWER_SCOPE) $(POWER_DIR)/$*/dut.vcd.part \
@@ -519,15 +684,15 @@ part_power = BUILD_DIR=$(2) POWER_LEVEL=$(1) POWER_SCOPE=$(3) POWER_RUN=$(4) POW
 # from the partition's, in both runs, then the sum. $(1) idle folder, $(2) its window,
 # $(3) workload folder, $(4) its window, $(5) output folder
 idle_power = mkdir -p $(5) && rm -f $(5)/power_*.txt $(5)/idle_ratio.txt && \
-  ( $(call part_power,top,$(TOP_DIR),dut,idle,$(1),$(2),$(5)) ) && \
+  ( $(call part_power,top,$(CHECK_TOP_DIR),dut,idle,$(1),$(2),$(5)) ) && \
   $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(PART_DIR),$(part),idle,$(1),$(2),$(5)) ) && ) \
-  ( $(call part_power,top,$(TOP_DIR),dut,workload,$(3),$(4),$(5)) ) && \
+  ( $(call part_power,top,$(CHECK_TOP_DIR),dut,workload,$(3),$(4),$(5)) ) && \
   $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(PART_DIR),$(part),workload,$(3),$(4),$(5)) ) && ) \
   python3 scripts/idle_ratio.py $(5)/power_*.txt --parts dut $(POWER_PARTS) --limit-pct $(IDLE_LIMIT_PCT) \
     > $(5)/idle_ratio.txt; status=$$?; \
   grep -E '^(PASS|FAIL)' $(5)/idle_ratio.txt 2> /dev/null; [ $$status -eq 0 ]
 
-POWER_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/views/$(TOP)_typical.spef $(PART_DIR)/final.odb \
+POWER_INPUTS := $(CHECK_TOP_DIR)/final.odb $(CHECK_TOP_DIR)/views/$(TOP)_typical.spef $(PART_DIR)/final.odb \
   $(PART_DIR)/views/$(PARTITION)_typical.spef
 idle-ratio: $(POWER_DIR)/idle/dut.vcd $(POWER_DIR)/workload/dut.vcd $(POWER_INPUTS)
 	@$(call idle_power,$(POWER_DIR)/idle,$(IDLE_WINDOW),$(POWER_DIR)/workload,$(LOAD_WINDOW),$(POWER_DIR))
@@ -570,14 +735,15 @@ idle-ratio-bad: $(POWER_DIR)/idle/dut.vcd $(POWER_DIR)/workload/dut.vcd $(POWER_
 # probes module is rewritten to name the netlist's flops, and a register that is not found
 # there stops the test.
 LATENCY_DIR := $(CHECK_DIR)/latency
-LATENCY_SOURCES := rtl/cpr_pkg.sv $(TOP_DIR)/final.v $(PART_DIR)/final.v $(LATENCY_DIR)/loop_probes.sv \
-  tests/loop_latency_tb.sv
+LATENCY_SOURCES := $(call sources,rtl/cpr_pkg.sv) $(CHECK_TOP_DIR)/final.v $(PART_DIR)/final.v \
+  $(LATENCY_DIR)/loop_probes.sv $(call sources,tests/loop_latency_tb.sv)
 
 # $(1) partition netlist, $(2) output
-netlist_probes = python3 scripts/netlist_probes.py tests/loop_probes.sv $(TOP_DIR)/final.v $(1) --top $(TOP) \
+netlist_probes = python3 scripts/netlist_probes.py $(call sources,tests/loop_probes.sv) $(CHECK_TOP_DIR)/final.v $(1) --top $(TOP) \
   --root loop_latency_tb.dut --output $(2)
 
-$(LATENCY_DIR)/loop_probes.sv: tests/loop_probes.sv scripts/netlist_probes.py $(TOP_DIR)/final.v $(PART_DIR)/final.v
+$(LATENCY_DIR)/loop_probes.sv: $(call sources,tests/loop_probes.sv) scripts/netlist_probes.py $(CHECK_TOP_DIR)/final.v \
+                               $(PART_DIR)/final.v
 	@mkdir -p $(dir $@)
 	@$(call netlist_probes,$(PART_DIR)/final.v,$@)
 
@@ -626,15 +792,24 @@ slvt-check-bad: $(PART_DIR)/final.v
 # placements, in each mode at each corner. Each run prints one PASS or FAIL line and
 # writes its table to build/flat/flat_MODE_CORNER.txt. Until the top has a final
 # netlist, its latest stage stands in, with wires estimated where it has no routes.
+# Another top build is timed on its final netlist and views only.
 .PHONY: flat-timing flat-timing-bad
-FLAT_DIR := build/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+ifeq ($(CHECK_TOP_DIR),$(TOP_DIR))
+FLAT_DIR := build/flat
 FLAT_TOP_STAGE := $(firstword $(foreach stage,final eco route_detail route_global hold cts_repair repair,\
   $(if $(wildcard $(TOP_DIR)/$(stage).stamp),$(stage))))
+FLAT_TOP_INPUTS :=
+else
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_TOP_STAGE := final
+FLAT_TOP_INPUTS := $(CHECK_TOP_DIR)/final.v $(foreach corner,$(FLAT_CORNERS),$(CHECK_TOP_DIR)/views/$(TOP)_$(corner).spef)
+endif
 ifeq ($(FLAT_TOP_STAGE),final)
-FLAT_TOP_NETLIST := $(TOP_DIR)/final.v
-flat_top_spef = $(firstword $(wildcard $(TOP_DIR)/views/$(TOP)_$(1).spef $(TOP_DIR)/final_$(1).spef) $(TOP_DIR)/final.spef)
+FLAT_TOP_NETLIST := $(CHECK_TOP_DIR)/final.v
+flat_top_spef = $(firstword $(wildcard $(CHECK_TOP_DIR)/views/$(TOP)_$(1).spef $(CHECK_TOP_DIR)/final_$(1).spef) \
+  $(CHECK_TOP_DIR)/final.spef)
 FLAT_TOP_WIRES := extracted from the final layout
 else
 FLAT_TOP_NETLIST := $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).v
@@ -646,9 +821,9 @@ $(FLAT_DIR)/top.stamp: FORCE
 	@mkdir -p $(FLAT_DIR)
 	@if [ -z "$(FLAT_TOP_STAGE)" ]; then echo "FAIL flat timing: the top has no placed database"; exit 1; fi
 	@if [ "$(FLAT_TOP_STAGE)" != final ]; then \
-	  BUILD_DIR=$(TOP_DIR) FLAT_STEP=top FLAT_DIR=$(FLAT_DIR) FLAT_TOP_ODB=$(TOP_DIR)/$(FLAT_TOP_STAGE).odb \
+	  BUILD_DIR=$(CHECK_TOP_DIR) FLAT_STEP=top FLAT_DIR=$(FLAT_DIR) FLAT_TOP_ODB=$(CHECK_TOP_DIR)/$(FLAT_TOP_STAGE).odb \
 	    $(call PNR,scripts/flat_timing.tcl,$(FLAT_DIR)/top.log) > /dev/null || \
-	    { echo "FAIL flat timing: no netlist or wires from $(TOP_DIR)/$(FLAT_TOP_STAGE).odb"; exit 1; }; \
+	    { echo "FAIL flat timing: no netlist or wires from $(CHECK_TOP_DIR)/$(FLAT_TOP_STAGE).odb"; exit 1; }; \
 	fi
 	@echo "top: $(FLAT_TOP_NETLIST), wires $(FLAT_TOP_WIRES)" | tee $@
 
@@ -674,7 +849,7 @@ FLAT_PART_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(PART_DIR)/views/$(PARTITIO
 $(filter-out $(CHECK_INPUTS),$(FLAT_PART_SPEFS)):
 	@echo "FAIL $@ is missing: build the partition's views first"; exit 1
 
-flat-timing: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(FLAT_PART_SPEFS)
+flat-timing: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(FLAT_PART_SPEFS) $(FLAT_TOP_INPUTS)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,$(mode),$(corner),$(FLAT_DIR),constraints/$(TOP).$(mode).sdc,\
@@ -713,14 +888,14 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 # and at the spine's units, on the routed layouts of both levels in func at each corner.
 # Each run prints one PASS or FAIL line and writes its table to a folder of build/skew
 # named after the top's build folder. The limit on the skew between partitions is derived
-# in doc/physical.rst. Another top build is checked with TOP_DIR, or with SKEW_TOP_NETLIST
-# and skew_top_spef.
+# in doc/physical.rst. Another top build is checked with CHECK_TOP_DIR, or with
+# SKEW_TOP_NETLIST and skew_top_spef.
 .PHONY: clock-skew clock-skew-bad
 SKEW_LIMIT_PS := 25
 SKEW_CORNERS := slow fast
-SKEW_DIR := build/skew/$(notdir $(TOP_DIR))
-SKEW_TOP_NETLIST := $(TOP_DIR)/final.v
-skew_top_spef = $(TOP_DIR)/views/$(TOP)_$(1).spef
+SKEW_DIR := build/skew/$(notdir $(CHECK_TOP_DIR))
+SKEW_TOP_NETLIST := $(CHECK_TOP_DIR)/final.v
+skew_top_spef = $(CHECK_TOP_DIR)/views/$(TOP)_$(1).spef
 
 # One corner, which prints its verdict into its log: $(1) corner, $(2) output folder,
 # $(3) top parasitics
@@ -767,7 +942,27 @@ clock-skew-bad:
 # SIGNOFF_FLAGS=--release runs the release bars instead.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths latency-netlist clock-skew
-signoff: partition top
+
+# Own checks on the release 1.1 top, the ECO's build with its patched RTL, bench and cases.
+# They write to build/checks/marfa_cpr_lock and build/skew/marfa_cpr_lock.
+.PHONY: own-checks-lock
+LOCK_CHECKS := CHECK_TOP_DIR=build/$(TOP)_lock CHECK_SOURCES=build/eco/src CHECK_DESIGN=build/eco/design.json
+own-checks-lock:
+	$(MAKE) -k $(OWN_CHECKS) $(LOCK_CHECKS)
+
+# The design that ships is release 1.1: the partition and the ECO's top are signed off,
+# with the checks that the partition's hand-off stayed as release 1.0 left it and that the
+# [frozen] exceptions list what the ECO removed, and the own checks on the 1.1 layouts.
+# signoff-1.0 runs release 1.0's top and own checks as they were released.
+.PHONY: signoff-1.0
+signoff: partition top lock
+	@mkdir -p build/signoff
+	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
+	  | tee build/signoff/$(PARTITION).log
+	signoff run signoff/$(LOCK).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LOCK) | tee build/signoff/$(LOCK).log
+	$(MAKE) -k partition-unchanged lock-frozen-check own-checks-lock 2>&1 | tee build/signoff/own_checks_lock.log
+
+signoff-1.0: partition top
 	@mkdir -p build/signoff
 	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
 	  | tee build/signoff/$(PARTITION).log

@@ -54,14 +54,16 @@ All registers are 32 bits. Unused bits read 0 and ignore writes.
 ======  ==================  ======  ===========  ===================================================================
 offset  name                access  reset        fields
 ======  ==================  ======  ===========  ===================================================================
-0x00    ``ID``              RO      0x4350_0601  [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 1
+0x00    ``ID``              RO      0x4350_0602  [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 2
 0x04    ``CTRL``            RW      0x0000_0000  [0] RUN: accept symbols, [1] LOOP_EN: close the frequency loop
 0x08    ``SC_ENABLE``       RW      0x0000_00FF  [7:0] subcarrier k accepts symbols when bit k is 1
 0x0C    ``FREQ_INIT``       RW      0x0000_0000  [15:0] initial frequency word, signed, turns per symbol times 2**16
 0x10    ``LOOP_GAIN``       RW      0x0000_0008  [7:0] KI, [15:8] KP, in 2**-8 word LSB per phasor-sum LSB
 0x14    ``GAIN_LO``         RW      0x4040_4040  byte k: gain of subcarrier k (k = 0 to 3), 64 is 1.0
 0x18    ``GAIN_HI``         RW      0x4040_4040  byte k-4: gain of subcarrier k (k = 4 to 7)
-0x20    ``STATUS``          RO      0x0000_0000  [0] READY, [1] CFG_BUSY, [2] CORE_LOADED
+0x1C    ``LOCK_CFG``        RW      0x0040_0042  [10:0] LOCK_THR: largest magnitude of sum_im that counts, in phasor-sum LSB,
+                                                 [23:16] LOCK_LEN: valid sums in a row for LOCKED, 0 keeps LOCKED at 0
+0x20    ``STATUS``          RO      0x0000_0000  [0] READY, [1] CFG_BUSY, [2] CORE_LOADED, [3] LOCKED
 0x24    ``FREQ_WORD``       RO      0x0000_0000  [15:0] broadcast frequency word
 0x28    ``PHASOR_SUM``      RO      0x0000_0000  [10:0] sum_re, [26:16] sum_im, of the last sum with a valid report
 0x2C    ``EST_LO``          RO      0x0000_0000  byte k: estimate of subcarrier k, [5:4] quadrant, [3:0] index
@@ -70,9 +72,21 @@ offset  name                access  reset        fields
 0x38    ``ACTIVE_LOOP``     RO      0x0000_0000  core copy of LOOP_GAIN [15:0]
 0x3C    ``ACTIVE_GAIN_LO``  RO      0x0000_0000  core copy of GAIN_LO
 0x40    ``ACTIVE_GAIN_HI``  RO      0x0000_0000  core copy of GAIN_HI
+0x44    ``ACTIVE_LOCK``     RO      0x0000_0000  core copy of LOCK_CFG [23:0]
 ======  ==================  ======  ===========  ===================================================================
 
 ``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. Every other status field comes from the latest status snapshot, whose reset value is 0. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
+
+The reset values of ``ID`` and ``LOCK_CFG`` are given at ``TEST_PHASES`` = 6, the built count. ``LOCK_THR`` resets to two estimate steps, ``2*PH_IM[1]`` (66 at 6, 50 at 8 and 34 at 12 test phases), and ``LOCK_LEN`` to 64 (specification, lock indication). In release 1.0 the ID version is 1, offsets 0x1C and 0x44 are not in the register map, and ``STATUS[3]`` reads 0.
+
+``LOCKED`` is 1 while each of the last ``LOCK_LEN`` valid phasor sums stayed within ``LOCK_THR``. The reset threshold lets the eight estimates move by two steps together in one cycle. At the reset values it tells a tracking loop from one that is pulling in from a large offset or has no signal, but it does not resolve a frequency error of a few tens of word LSB. It keeps its value while no phasor sums arrive. It reads 0:
+
+* while ``LOCK_LEN`` is 0 or ``LOOP_EN`` is 0
+* after a core reset, until the count reaches ``LOCK_LEN`` again
+* after every frequency load (a write of ``FREQ_INIT``, a fabric reset, or the first replay after a core reset), for at least 16 + ``LOCK_LEN`` core cycles, because the sums of the 16 cycles after a load were scored with the old word and are not counted
+* after a landing that changes ``LOCK_CFG`` or ``LOOP_EN``, until ``LOCK_LEN`` new sums have stayed within the threshold.
+
+A short ``LOCK_LEN`` can be met by the first sums after a wrong ``FREQ_INIT``, before the estimates have moved, so software that writes ``FREQ_INIT`` should keep ``LOCK_LEN`` at 64 or more.
 
 Requests that meet
 ------------------
@@ -137,6 +151,33 @@ Where two requests can meet on one register, one held word or one memory word, t
    * - both resets together
      - The outcome is that of a core reset followed by the replay of the reset values.
      - ``reset_sweep``, ``registers``
+   * - write of ``LOCK_CFG`` in the ``hclk`` cycle that captures the configuration word, the replay after either reset included
+     - As for every register, the captured word has the old value and the next transfer carries the write. ``ACTIVE_LOCK`` ends on the register's value, and the landing that brings the change clears the count.
+     - ``lock_config``, ``lock_reset``
+   * - loop closed (``LOOP_EN`` written to 1) while the loop is pulling in
+     - The landing clears the count, and counting starts with the next valid sum. Sums above ``LOCK_THR`` keep the count at 0, so ``LOCKED`` rises only after ``LOCK_LEN`` sums in a row within the threshold.
+     - ``lock_acquire``
+   * - frequency load during a count, a valid sum on the load edge included
+     - The load wins. The count is 0 from the load edge L, stays 0 for the 16 edges of the hold, and counts again from edge L+17. A second load during the hold restarts the hold.
+     - ``lock_freq_init``, ``lock_acquire``
+   * - configuration landing that changes ``LOCK_CFG`` or ``LOOP_EN`` and a frequency load on the same edge
+     - The load wins, and the hold starts as for any load.
+     - ``lock_freq_init``
+   * - configuration landing that changes ``LOCK_CFG`` or ``LOOP_EN`` during a count, with or without a valid sum on the clear edge
+     - ``LOCKED`` is 0 from the landing edge. The count is cleared on the next edge, whatever sum arrives there, and counts the sums after it against the new values.
+     - ``lock_config``
+   * - configuration change while the estimator sleeps (traffic stopped, ``LOCKED`` 1)
+     - The landing opens the estimator's gate for one edge. If ``LOCK_CFG`` or ``LOOP_EN`` changed, the count is cleared on that edge and ``LOCKED`` reads 0 until ``LOCK_LEN`` new sums have stayed within the threshold. Other changes leave the count and ``LOCKED`` as they were.
+     - ``lock_config``
+   * - no valid sum during a count (gaps and idles in the traffic)
+     - The count holds, and ``LOCKED`` keeps its value through the idle.
+     - ``lock_tracking``, ``lock_config``
+   * - core reset during a count
+     - Count and hold are cleared, and ``LOCKED`` is 0. The replay loads ``FREQ_INIT``, which starts the hold.
+     - ``lock_reset``
+   * - fabric reset during a count
+     - The core keeps counting until the replay of the reset values lands. Its frequency load clears the count and starts the hold, and ``LOOP_EN`` 0 then keeps the count at 0.
+     - ``lock_reset``
 
 Partition (``cpr_subcarrier``)
 ==============================

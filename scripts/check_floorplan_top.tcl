@@ -386,7 +386,11 @@ proc next_loads {net} {
   return $found
 }
 set fabric_flops [lmap cell [all_registers -clock hclk -cells] { get_full_name $cell }]
-set scan_flops [lmap inst [$block getInsts] { if {[[$inst getMaster] findMTerm SI] ne "NULL"} { set inst } else continue }]
+# Spare scan flops of a later change (spare_*) stand outside the chains, their inputs tied.
+set scan_flops [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
+  set inst
+}]
 set visited [dict create]
 set chain_faults {}
 set lengths {}

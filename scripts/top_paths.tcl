@@ -31,12 +31,25 @@ proc worst {side selection} {
 
 # PATH GROUPS
 # The AHB-Lite ports, the held words between the two ends of the spine, the hclk registers
-# (chain 5 in shift mode) and the whole top
+# (chain 5 in shift mode), the estimator's stages into F1 (the sum and its lock copy), F2
+# (the loop filter products) and F3 (integrator, word and lock count), and the whole top
 set hclk_registers [all_registers -clock hclk]
 if {![llength $hclk_registers]} {
   fail "no register on hclk"
 }
+set estimator_f1 [get_pins -quiet {u_freq_estimator.phasor_sum_*/D u_freq_estimator.lock_sum_*/D}]
+set estimator_f2 [get_pins -quiet {u_freq_estimator.*_product*/D}]
+set estimator_f3 [get_pins -quiet {u_freq_estimator.integrator*/D u_freq_estimator.loop_word*/D
+  u_freq_estimator.lock_count*/D u_freq_estimator.lock_hold*/D u_freq_estimator.lock_within*/D}]
+foreach stage {estimator_f1 estimator_f2 estimator_f3} {
+  if {![llength [set $stage]]} {
+    fail "no register in group $stage"
+  }
+}
 set groups [list \
+  estimator_f1 [list -to $estimator_f1] \
+  estimator_f2 [list -to $estimator_f2] \
+  estimator_f3 [list -to $estimator_f3] \
   ahb_inputs [list -from [get_ports {ahb_* hclk}] -to $hclk_registers] \
   ahb_outputs [list -to [get_ports {ahb_*}]] \
   config_words [list -from [get_cells u_config_sender.held_*] -to [all_registers -clock core_clk]] \
