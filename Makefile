@@ -477,9 +477,16 @@ partition-unchanged-bad:
 	@echo "the digest failed the changed view, as it must"
 
 .PHONY: lock lock-source picture-lock
+# The routed top, and the change: added cells red, spare cells blue, the units' regions
+# green, over the whole top and over the middle of the spine
+PART_SIZE = $(shell awk '/^  SIZE/ { print $$2, $$4; exit }' $(PART_DIR)/views/$(PARTITION).lef)
 picture-lock: $(LOCK_DIR)/final.stamp
 	BUILD_DIR=$(LOCK_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture_routed.tcl \
 	  > $(LOCK_DIR)/picture_routed.log 2>&1
+	python3 scripts/change_picture.py $(LOCK_DIR)/final.def $(LOCK_DIR)/lock_added.txt $(LOCK_DIR)/change.png \
+	  --block-size $(PART_SIZE) --width 300
+	python3 scripts/change_picture.py $(LOCK_DIR)/final.def $(LOCK_DIR)/lock_added.txt $(LOCK_DIR)/change_middle.png \
+	  --block-size $(PART_SIZE) --width 400 --area 70 215 115 280
 
 lock: $(LOCK_DIR)/gds.stamp $(LOCK_DIR)/views.stamp picture-lock
 	@for stage in edit repair final; do \
@@ -974,8 +981,11 @@ signoff-1.0: partition top
 # Small copies of the layout pictures, in 64 colours, for the documents and the README
 .PHONY: doc-images
 doc_image = convert $(1) -resize $(2)x -colors 64 -strip PNG8:doc/images/$(3).png
-doc-images: picture-routed picture-top picture-top-routed picture-top-congestion
+doc-images: picture-routed picture-top picture-top-routed picture-top-congestion picture-lock
 	$(call doc_image,$(PART_DIR)/routed.png,300,partition_routed)
 	$(call doc_image,$(TOP_DIR)/placed.png,240,top_placed)
 	$(call doc_image,$(TOP_DIR)/routed.png,240,top_routed)
 	$(call doc_image,$(TOP_DIR)/congestion.png,240,top_congestion)
+	cp $(LOCK_DIR)/change.png doc/images/lock_change.png
+	cp $(LOCK_DIR)/change_middle.png doc/images/lock_change_middle.png
+	$(call doc_image,$(LOCK_DIR)/routed.png,240,lock_routed)

@@ -183,3 +183,29 @@ workload = "test=workload"
 [frozen]
 start = "build/marfa_cpr/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+
+# TARGETS OF THE CHANGE
+# Set from the planned size of the ECO: 124 new registers, about 470 cells of the new cones
+# with their ties, up to 100 cells of repair and scan-link delay, and 17 spare groups of 12
+# cells (204) make about 900 added cells; the changed cones own about 150 released cells;
+# no released cell may move or change size; the patch touches about 1,300 nets and the
+# repair a few hundred more.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
