@@ -383,13 +383,14 @@ LOCK_SOURCES := $(shell find $(LOCK_COPIED) -type f -not -name '*.pyc' 2>/dev/nu
 LOCK_FLOW_INPUTS := flow/lock/settings.tcl $(TOP_FLOW_INPUTS)
 lock_design_files = $$(python3 -c 'import json, sys; print(" ".join("$(LOCK_SRC)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(LOCK_SRC)/design.json)
 
-# The patched copy, and its design description with paths from the project's root, which
-# the sign-off configuration of release 1.1 reads
+# The patched copy, its test cases written by its own model, and its design description
+# with paths from the project's root, which the sign-off configuration of release 1.1 reads
 LOCK_DESIGN := build/eco/design.json
 $(LOCK_SRC)/patch.stamp: $(LOCK_PATCH) $(LOCK_SOURCES) scripts/relocate_design.py FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(LOCK_SRC)/rtl.hash,\
 	  rm -rf $(LOCK_SRC) && mkdir -p $(LOCK_SRC) && cp -r $(LOCK_COPIED) $(LOCK_SRC)/ && \
 	  patch -d $(LOCK_SRC) -p1 --no-backup-if-mismatch --quiet < $(LOCK_PATCH) && \
+	  (cd $(LOCK_SRC) && python3 model/gen_cases.py) > build/eco/gen_cases.log && \
 	  python3 scripts/relocate_design.py $(LOCK_SRC)/design.json $(LOCK_SRC) $(LOCK_DESIGN) && \
 	  cat $(lock_design_files) | sha256sum > $(LOCK_SRC)/rtl.hash)
 
