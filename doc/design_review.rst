@@ -179,7 +179,7 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - * ``+test=lock_tracking`` (residual of a fraction of a word LSB, long run, reset values)
        * ``+test=lock_acquire``
        * ``model/tests/test_lock_tracking.py`` at N = 6, 8 and 12
-     - model test written, bench runs planned
+     - run, met (bench at the release 1.1 sign-off, ``runs/release_1.1.rst``)
    * - L2
      - A wrong ``FREQ_INIT`` is written while the loop is locked at ``LOCK_LEN`` = 8. The load clears the count at F3, but the sums still in the pipeline were scored with the old word, so ``LOCKED`` comes back 8 cycles later and stays up until the first sum of the new word arrives.
      - medium
@@ -187,30 +187,30 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - * ``+test=lock_freq_init`` (``LOCK_LEN`` 1, 8 and 255)
        * ``+test=lock_reset``
        * ``model/tests/test_lock_load.py``
-     - model test written, bench runs planned
+     - run, met (bench at the release 1.1 sign-off)
    * - L3
      - With ``LOCKED`` = 1, traffic stops and the estimator's gate closes. A write of ``LOOP_EN`` = 0 or of a smaller ``LOCK_LEN`` then lands behind the closed gate and its clear is lost. If ``LOCKED`` were set only when the count equals ``LOCK_LEN``, a count already past the new length would never set it.
      - medium
      - Every configuration landing opens the estimator's gate for the next edge, and a landing that changes ``LOCK_CFG`` or ``LOOP_EN`` clears the count there. ``LOCKED`` is the count at least ``LOCK_LEN``, with ``LOCK_LEN`` nonzero.
      - * ``+test=lock_config`` (loop opened, length lowered and threshold changed during an idle with ``LOCKED`` = 1, compared with the model when traffic returns)
        * ``model/tests/test_lock_config.py``
-     - model test written, bench run planned
+     - run, met (bench at the release 1.1 sign-off)
    * - L4
      - The compare adds load to the F1 ``sum_im`` register, which starts the top's worst path, to the F2 products (+18.0 ps). Synthesis merges a second register that has the same input, and a fresh synthesis of the whole estimator leaves the multiplier's placement to legalization.
      - medium
      - The compare reads a duplicate of the F1 ``sum_im`` register that synthesis keeps. The ECO keeps every release 1.0 cell whose cone is unchanged and rebuilds only the cones of new and changed registers. The specification states the F0 to F1 slack that carries the added load.
      - * ECO sign-off: estimator path slack before and after
        * ECO sign-off: ``[frozen]`` figures
-     - planned
+     - run, met: F0 to F1 +13.3 ps and F1 to F2 +20.9 ps at sign-off; 0 cells moved, 0 resized, 122 removed, all in changed cones (``runs/eco_lock.rst``)
    * - L5
      - The spare cells, about 200, have no function, against the rule that every cell serves the function, and they lie outside the changed units' regions.
      - low
      - Not adopted. Spare cells are physical resources for a later change in metal only, not logic added to reach a size. They lie outside the regions on purpose, are counted apart from the top's cells, and the ``[frozen]`` table counts them as added cells.
      - * cell count with and without spare cells in the run record
-     - planned
+     - run: 19,682 cells with the 204 spare cells, 19,478 without (``runs/eco_lock.rst``); no change in metal only has used them yet
 
 Rows A1 to A4 come from the review of the move of the AHB-Lite pins and slave, which followed the first routed top. One reviewer who had no part in the change read the statement of work, the plan and the top's run records, and each finding was checked against them before it was fixed. The same review found the AHB timing (about 300 ps of the 972 ps inside each way), the crossing bound, the resets, chain 5 in shift mode, the spine's vertical tracks and the channel and layer limits sound after the move.
 
-Rows L1 to L5 come from the review of change 1, the loop lock indication of release 1.1. One reviewer who had no part in the change read the statement of work, the plan, the released specification, the interface, the RTL of the changed units and the run records. Each finding was checked against the plan and the specification before it was fixed.
+Rows L1 to L5 come from the review of change 1, the loop lock indication of release 1.1, which worked cases through the plan's section on the change before it was built. Each finding was checked against the plan and the specification before it was fixed.
 
 Architectural changes made later get the same review before they are built, and their cases are added here.

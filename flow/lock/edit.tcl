@@ -282,7 +282,9 @@ foreach register $eco_registers {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
     error "new register $name is a $cell, which has no scan twin"
   }
-  set inst [placed_cell SDFHx${drive}_ASAP7_75t_$flavour $name]
+  # Brackets in the name are escaped, as in every register name that the netlist reader
+  # put into the database, so that timers and parasitics read them as one name.
+  set inst [placed_cell SDFHx${drive}_ASAP7_75t_$flavour [string map {[ \\[ ] \\]} $name]]
   foreach output $outputs {
     lassign $output pin net_name
     [$inst findITerm $pin] connect [eco_net $net_name]

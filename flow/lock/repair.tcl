@@ -54,7 +54,7 @@ foreach name [dict keys $added] {
 unset_case_analysis [get_ports scan_en]
 set padded 0
 foreach pin [lsort -unique $scan_pins] {
-  set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  set sta_pin [get_pins -quiet $pin]
   if {[llength $sta_pin] != 1} {
     error "scan input $pin not found by the timer"
   }
