@@ -14,6 +14,8 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [prefix + path for path in bench.get(key, [])]
+    # The bench reads its cases from the copy.
+    bench["plusargs"] = [f"{run} +cases={prefix}tests/cases" for run in bench["plusargs"]]
     design["model"] = prefix + design["model"]
     with open(target, "w") as handle:
         json.dump(design, handle, indent=2)
