@@ -173,8 +173,9 @@ top = "gating_tb"
 files = ["build/eco/src/tests/gating_tb.sv"]
 plusargs = ["+seed=1"]
 
+# The workload run of the bench, which reads the patched copy's cases
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # FROZEN
 # The start is release 1.0's routed top as make rebuilds it. Pins, their order and the
