@@ -201,7 +201,7 @@ Bench runs are runs of ``tb/marfa_cpr_tb.sv`` with the ``+test=`` name given. Th
      - The compare reads a duplicate of the F1 ``sum_im`` register that synthesis keeps. The ECO keeps every release 1.0 cell whose cone is unchanged and rebuilds only the cones of new and changed registers. The specification states the F0 to F1 slack that carries the added load.
      - * ECO sign-off: estimator path slack before and after
        * ECO sign-off: ``[frozen]`` figures
-     - run, met: F0 to F1 +13.3 ps and F1 to F2 +20.9 ps at sign-off; 0 cells moved, 0 resized, 122 removed, all in changed cones (``runs/eco_lock.rst``)
+     - run, met: F0 to F1 +11.1 ps and F1 to F2 +22.3 ps at sign-off; 0 cells moved, 0 resized, 122 removed, all in changed cones (``runs/eco_lock.rst``)
    * - L5
      - The spare cells, about 200, have no function, against the rule that every cell serves the function, and they lie outside the changed units' regions.
      - low

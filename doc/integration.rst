@@ -62,16 +62,16 @@ Outline and pins
 
 The block is a rectangle of 184.086 x 493.560 um (90,858 um2). Signal pins stand on three edges, and the east edge has none.
 
-=================================  ====================================================  ======  =====================================
-edge and place                     ports                                                 layer   pitch
-=================================  ====================================================  ======  =====================================
-north, middle 149 um               ``sym_in_valid_k``, ``sym_in_data_k``, k = 0 to 7     M5      0.144 um, subcarrier 0 westmost
-south, middle 149 um               ``sym_out_valid_k``, ``sym_out_data_k``, k = 0 to 7   M5      0.144 um, subcarrier 0 westmost
-west, beside the north band        ``hclk``, ``ahb_*``                                   M4      0.096 um
-west, upper channel mouth          ``scan_in[69:35]``                                    M4      0.096 um
+=================================  ============================================================  ======  =====================================
+edge and place                     ports                                                         layer   pitch
+=================================  ============================================================  ======  =====================================
+north, middle 149 um               ``sym_in_valid_k``, ``sym_in_data_k``, k = 0 to 7             M5      0.144 um, subcarrier 0 westmost
+south, middle 149 um               ``sym_out_valid_k``, ``sym_out_data_k``, k = 0 to 7           M5      0.144 um, subcarrier 0 westmost
+west, beside the north band        ``hclk``, ``ahb_*``                                           M4      0.096 um
+west, upper channel mouth          ``scan_in[69:35]``                                            M4      0.096 um
 west, middle channel mouth         ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[34:0]``  M4      0.096 um
-west, lower channel mouth          ``scan_out[69:0]``                                    M4      0.096 um
-=================================  ====================================================  ======  =====================================
+west, lower channel mouth          ``scan_out[69:0]``                                            M4      0.096 um
+=================================  ============================================================  ======  =====================================
 
 The LEF view gives each pin's exact place. The west subcarriers (0 to 3) lie west of the block's vertical centre line and the east ones east of it, each group with its valid bit first and its data from bit 127 down.
 

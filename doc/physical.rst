@@ -90,14 +90,14 @@ Pins and routing
 
 Symbol pins sit in subcarrier order over the middle of the north and south edges, west subcarriers west of the spine. Each edge takes 8 x 129 = 1,032 pins, which at three M5 tracks (0.144 um) a pin span about 149 um of the 190 um edge. The west edge takes the rest at two M4 tracks (0.096 um) a pin:
 
-======================  ====================================================  ======
-place on the west edge  ports                                                 pins
-======================  ====================================================  ======
-beside the north band   ``hclk``, ``ahb_*``                                   89
-upper channel mouth     ``scan_in[69:35]``                                    35
+======================  ============================================================  ======
+place on the west edge  ports                                                         pins
+======================  ============================================================  ======
+beside the north band   ``hclk``, ``ahb_*``                                           89
+upper channel mouth     ``scan_in[69:35]``                                            35
 middle channel mouth    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[34:0]``  38
-lower channel mouth     ``scan_out[69:0]``                                    70
-======================  ====================================================  ======
+lower channel mouth     ``scan_out[69:0]``                                            70
+======================  ============================================================  ======
 
 Every wire that enters at a channel mouth must pass the cut where the channel meets the spine, beside the 258 turning ends of two symbol buses (the output bus of the row above and the input bus of the row below). The scan pins are shared out so that each mouth takes about the same load, and the AHB wires run east through the whole north band into the spine. The global route of the built top has these wires at each cut (``make picture-top-congestion``, ``runs/ahb_move.rst``), counted from the router's guides against the tracks of M2, M4 and M6 less the 25% held back:
 

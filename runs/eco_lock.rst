@@ -33,14 +33,14 @@ Sign-off figures of release 1.0 (``runs/release_1.0.rst``) and of the ECO's layo
 ==========================================  ===============  ===============
 figure                                      release 1.0      release 1.1
 ==========================================  ===============  ===============
-setup, func, SS, sign-off                   +18.0 ps         +13.3 ps
+setup, func, SS, sign-off                   +18.0 ps         +11.1 ps
 setup, func, FF, sign-off                   +317.0 ps        +319.4 ps
 hold, func, SS, sign-off                    +22.9 ps         +22.9 ps
-hold, func, FF, sign-off                    +7.3 ps          +6.1 ps
+hold, func, FF, sign-off                    +7.3 ps          +7.3 ps
 F0 to F1 (sum and lock copy), SS, timer     +38.2 ps         +2.4 ps
-F0 to F1, SS, sign-off                      (not the worst)  +13.3 ps
+F0 to F1, SS, sign-off                      (not the worst)  +11.1 ps
 F1 to F2 (products), SS, timer              +11.0 ps         +15.4 ps
-F1 to F2, SS, sign-off                      +18.0 ps         +20.9 ps
+F1 to F2, SS, sign-off                      +18.0 ps         +22.3 ps
 F2 to F3 (integrator, word, count), timer   +12.5 ps         +8.3 ps
 crossing words, SS, timer, of 941 ps        +438.5 ps        +264.2 ps
 AHB inputs / outputs, SS, timer             +440.5 / +307.8  +345.7 / +168.3
