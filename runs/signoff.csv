@@ -38,3 +38,22 @@ marfa_cpr,setup_slack_ns,0.017989
 marfa_cpr,synth_cells,7611
 marfa_cpr,timed_endpoints,17140
 marfa_cpr,wire_length_um,753795
+marfa_cpr_lock,bench_idle_end_ns,603.752
+marfa_cpr_lock,bench_idle_start_ns,190.082
+marfa_cpr_lock,bench_latency_cycles,21
+marfa_cpr_lock,bench_load_end_ns,1714.5
+marfa_cpr_lock,bench_load_start_ns,190.082
+marfa_cpr_lock,bench_min_subcarrier_gbaud,4.251
+marfa_cpr_lock,bench_port_gbaud,34.006
+marfa_cpr_lock,cell_area_um2,2550.61
+marfa_cpr_lock,core_area_um2,89398.4
+marfa_cpr_lock,die_area_um2,90857.5
+marfa_cpr_lock,excepted_endpoints,1392
+marfa_cpr_lock,exceptions,8
+marfa_cpr_lock,hold_slack_ns,0.007292
+marfa_cpr_lock,max_delays_ns,0.941
+marfa_cpr_lock,period_ns,0.941
+marfa_cpr_lock,setup_slack_ns,0.01111
+marfa_cpr_lock,synth_cells,8045
+marfa_cpr_lock,timed_endpoints,17636
+marfa_cpr_lock,wire_length_um,769391
