@@ -153,7 +153,7 @@ Where two requests can meet on one register, one held word or one memory word, t
      - ``reset_sweep``, ``registers``
    * - write of ``LOCK_CFG`` in the ``hclk`` cycle that captures the configuration word, the replay after either reset included
      - As for every register, the captured word has the old value and the next transfer carries the write. ``ACTIVE_LOCK`` ends on the register's value, and the landing that brings the change clears the count.
-     - ``lock_config``, ``lock_reset``
+     - ``lock_config``
    * - loop closed (``LOOP_EN`` written to 1) while the loop is pulling in
      - The landing clears the count, and counting starts with the next valid sum. Sums above ``LOCK_THR`` keep the count at 0, so ``LOCKED`` rises only after ``LOCK_LEN`` sums in a row within the threshold.
      - ``lock_acquire``

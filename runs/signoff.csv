@@ -53,6 +53,7 @@ marfa_cpr_lock,exceptions,8
 marfa_cpr_lock,hold_slack_ns,0.007292
 marfa_cpr_lock,max_delays_ns,0.941
 marfa_cpr_lock,period_ns,0.941
+marfa_cpr_lock,power_mw,151.808
 marfa_cpr_lock,setup_slack_ns,0.01111
 marfa_cpr_lock,synth_cells,8045
 marfa_cpr_lock,timed_endpoints,17636
