@@ -31,4 +31,5 @@ gate bench, mutants             both       sign-off                             
 clock skew, final layouts       both       flat                                                                  clock_skew.rst
 ECO lock, edit and repair       top        final      +2.4      0         +7.4        3         0    2,551       eco_lock.rst
 ECO lock, sign-off              top        sign-off   +11.1     0         +7.3        3         0    2,551       eco_lock.rst
+release 1.1, make signoff       both       sign-off   +11.1     0         +7.3        3         0    2,551       release_1.1.rst
 ==============================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
