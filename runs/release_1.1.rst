@@ -28,7 +28,11 @@ was not recorded after the fix. The make stopped there, as it does on a failed s
 so the checks that follow it were run right after by their own targets on the same build
 (``make partition-unchanged lock-frozen-check own-checks-lock``). The power figure of this
 build, 151.8 mW, was then recorded with ``signoff run ... --only power --record`` and
-committed; one more run of the command is needed for SIGNOFF PASS on the top.
+committed (d56fd24, which changes no file that the build reads). The same checkout was
+then moved to d56fd24 and the top's whole sign-off run again with the release bars
+(``signoff run signoff/marfa_cpr_lock.toml -j 8 --release``, 28 minutes): SIGNOFF PASS.
+So every check passed on one clean build, but not in a single invocation of
+``make signoff``; one more such run is the step left.
 
 Verdict lines
 -------------
@@ -143,6 +147,44 @@ passes every item; a few of its items are shown::
   PASS frequency-loop latency: 16 cycles, bound 18
   PASS clock skew slow: partitions 14.9 ps on the mean at their registers (u_sc7 to u_sc1), 14.7 ps at their clock pins, limit 25.0 ps; spread input bank 15.7 ps, output bank 18.1 ps, AHB slave 4.4 ps
   PASS clock skew fast: partitions 13.3 ps on the mean at their registers (u_sc6 to u_sc0), 13.2 ps at their clock pins, limit 25.0 ps; spread input bank 11.1 ps, output bank 12.8 ps, AHB slave 4.1 ps
+
+Top of release 1.1 again on d56fd24, the same build::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 28 s
+  PASS  structure    7 of 7 items passed, 41 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  equiv        6 of 6 items passed, 74 s
+  PASS  parasitics   3 of 3 items passed, 78 s
+  PASS  electrical   13 of 13 items passed, 79 s
+  PASS  slack        42 of 42 items passed, 80 s
+  PASS  placement    4 of 4 items passed, 82 s
+  PASS  corners      11 of 11 items passed, 82 s
+  PASS  design       14 of 14 items passed, 83 s
+  PASS  crossings    9 of 9 items passed, 95 s
+  PASS  frozen       5 of 5 items passed, 105 s
+  PASS  grid         7 of 7 items passed, 255 s
+  PASS  rtl          7 of 7 items passed, 302 s
+  PASS  coverage     3 of 3 items passed, 347 s
+  PASS  clocks       16 of 16 items passed, 400 s
+  PASS  exceptions   3 of 3 items passed, 401 s
+  PASS  constrained  19 of 19 items passed, 401 s
+  PASS  macros       7 of 7 items passed, 402 s
+  PASS  sdc          23 of 23 items passed, 402 s
+  PASS  lvs          7 of 7 items passed, 427 s
+  PASS  routing      6 of 6 items passed, 530 s
+  PASS  bench        16 of 16 items passed, 531 s
+  PASS  power        4 of 4 items passed, 577 s
+  PASS  ir           2 of 2 items passed, 775 s
+  PASS  gatesim      24 of 24 items passed, 811 s
+  PASS  drc          3 of 3 items passed, 1686 s
+  PASS  mutants      2 of 2 items passed, 1688 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS marfa_cpr_lock: 31 passed; not applicable: antenna, rebuilt, faults
 
 What was not run
 ----------------
