@@ -549,7 +549,7 @@ model-test: $(LOCK_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOCK_SRC)/model/tests
 
-ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests
+ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests four-state-lock
 
 # OWN TESTS
 # Loop and data-path latency, and no unknown control output after reset, each also run on
@@ -560,13 +560,38 @@ own-tests:
 	@mkdir -p $(OWN_DIR)
 	$(call SIM_RUN,$(TOP_RTL) tests/loop_probes.sv tests/loop_latency_tb.sv,loop_latency_tb,) > $(OWN_DIR)/loop_latency.log 2>&1
 	@grep -E '^FIGURE' $(OWN_DIR)/loop_latency.log
-	$(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,) > $(OWN_DIR)/four_state.log 2>&1
-	@tail -n 1 $(OWN_DIR)/four_state.log
 	@if $(call SIM_RUN,$(TOP_RTL) tests/loop_probes.sv tests/loop_latency_tb.sv,loop_latency_tb,+loop_bound=15) \
 	    > $(OWN_DIR)/loop_latency_bad.log 2>&1; then echo "loop latency test passed a bound of 15"; exit 1; fi
-	@if $(call SIM_RUN,$(TOP_RTL) tests/four_state_tb.sv,four_state_tb,+inject_x) \
-	    > $(OWN_DIR)/four_state_bad.log 2>&1; then echo "four-state test passed an unknown valid"; exit 1; fi
+	$(MAKE) four-state four-state-bad
 	@echo "own tests failed their bad inputs, as they must"
+
+# Release 1.1's RTL, with the patched test, which also sets LOCK_CFG and reads ACTIVE_LOCK
+.PHONY: four-state-lock
+four-state-lock: $(LOCK_SRC)/patch.stamp
+	$(MAKE) four-state four-state-bad $(LOCK_CHECKS)
+
+# FOUR-STATE SIMULATION
+# No control output is unknown after either reset, on the RTL of CHECK_DESIGN with the test
+# under CHECK_SOURCES. The bad run drives one valid bit unknown for a cycle and must fail.
+.PHONY: four-state four-state-bad
+FOUR_STATE_DIR := $(CHECK_DIR)/four_state
+four_state_run = $(call SIM_RUN,$(call design_files,$(CHECK_DESIGN)) $(call sources,tests/four_state_tb.sv),four_state_tb,$(1)) \
+  > $(FOUR_STATE_DIR)/$(2).log 2>&1
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@if $(call four_state_run,,four_state) && grep -q '^FOUR STATE PASS' $(FOUR_STATE_DIR)/four_state.log; then \
+	  echo "PASS four-state: no unknown control output after reset ($(CHECK_DESIGN))"; \
+	else \
+	  echo "FAIL four-state: $$(grep -m1 -E '^(FOUR STATE|ERROR)' $(FOUR_STATE_DIR)/four_state.log) ($(CHECK_DESIGN))"; \
+	  exit 1; \
+	fi
+
+four-state-bad:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@if $(call four_state_run,+inject_x,four_state_bad); then \
+	  echo "four-state test passed an unknown valid"; exit 1; fi
+	@grep -q '^FOUR STATE FAIL' $(FOUR_STATE_DIR)/four_state_bad.log
+	@echo "four-state test failed the unknown valid, as it must"
 
 # OWN SIGN-OFF CHECKS
 # Each check prints one PASS or FAIL line with its figure, and each -bad target fails if
@@ -949,7 +974,8 @@ clock-skew-bad:
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release runs the release bars instead.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths latency-netlist clock-skew
+OWN_CHECKS := check-floorplan-top scan-check idle-ratio slvt-check flat-timing top-paths latency-netlist clock-skew \
+  four-state
 
 # Own checks on the release 1.1 top, the ECO's build with its patched RTL, bench and cases.
 # They write to build/checks/marfa_cpr_lock and build/skew/marfa_cpr_lock.
