@@ -315,6 +315,24 @@ check-floorplan-top-bad: $(TOP_DIR)/repair.stamp
 	  grep -E '^FAIL' $(TOP_DIR)/check_floorplan_bad.log; echo "check_floorplan_top failed the misplaced unit, as it must"; \
 	fi
 
+# A spare flop whose scan input leaves its tie for a live net, without joining a chain,
+# must fail the chain cover. Only a top with spare cells can show it, so the release 1.0
+# build is replaced by release 1.1's.
+SPARE_TOP_DIR := $(if $(filter $(TOP_DIR),$(CHECK_TOP_DIR)),build/$(TOP)_lock,$(CHECK_TOP_DIR))
+SPARE_TOP_LOGS := build/checks/$(notdir $(SPARE_TOP_DIR))/top
+.PHONY: check-floorplan-top-spare-bad
+check-floorplan-top-spare-bad: $(SPARE_TOP_DIR)/final.odb
+	@mkdir -p $(SPARE_TOP_LOGS)
+	@if CHECK_STAGE=final BUILD_DIR=$(SPARE_TOP_DIR) CHECK_CASE=tests/cases/floorplan_top_spare_bad.tcl \
+	    $(call PNR,scripts/check_floorplan_top.tcl,$(SPARE_TOP_LOGS)/check_floorplan_spare_bad.log) > /dev/null; then \
+	  echo "check_floorplan_top passed a live spare flop off the chains"; exit 1; \
+	elif grep -q '^FAIL chain_cover' $(SPARE_TOP_LOGS)/check_floorplan_spare_bad.log; then \
+	  grep -E '^(case|FAIL)' $(SPARE_TOP_LOGS)/check_floorplan_spare_bad.log; \
+	  echo "check_floorplan_top failed the live spare flop off the chains, as it must"; \
+	else \
+	  echo "check_floorplan_top failed without a chain cover verdict"; exit 1; \
+	fi
+
 picture-top: $(TOP_DIR)/repair.stamp
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/picture.log 2>&1
@@ -476,6 +494,51 @@ partition-unchanged-bad:
 	@if python3 scripts/partition_digest.py $(subst $(PART_DIR)/views/$(PARTITION)_slow.lib,build/checks/digest_bad/$(PARTITION)_slow.lib,$(PART_HANDOFF)) \
 	    --against build/checks/digest_bad/record.sha256; then echo "the digest passed a changed view"; exit 1; fi
 	@echo "the digest failed the changed view, as it must"
+
+# Release 1.2 changes release 1.1's top in metal only, so the top's placement without
+# dates, its netlist and its GDS without the top cell's routing must stay as recorded in
+# runs/lock_release_1.1.sha256 (lock-digest, from the top that release 1.1's sources
+# build). lock-unchanged compares.
+LOCK_BASE := $(LOCK_DIR)/final.def $(LOCK_DIR)/final.v $(LOCK_DIR)/final.gds
+LOCK_DIGEST := runs/lock_release_1.1.sha256
+.PHONY: lock-digest lock-unchanged lock-unchanged-bad
+lock-digest: $(LOCK_DIR)/gds.stamp
+	python3 scripts/top_digest.py $(LOCK_BASE) --write $(LOCK_DIGEST)
+
+lock-unchanged:
+	@python3 scripts/top_digest.py $(LOCK_BASE) --against $(LOCK_DIGEST)
+
+# Copies with a spare cell moved by one site in the DEF, a scan flop moved by one site in
+# the GDS and one gate shape of a cell changed must fail. Copies whose top cell has one more
+# M4 wire, or two more vias, must pass, while the whole GDS differs.
+LOCK_BAD_DIR := build/checks/lock_digest_bad
+lock-unchanged-bad:
+	@mkdir -p $(LOCK_BAD_DIR)
+	@python3 tests/cases/lock_digest_cases.py $(LOCK_DIR)/final.def $(LOCK_DIR)/final.gds $(LOCK_BAD_DIR) \
+	  > $(LOCK_BAD_DIR)/cases.log
+	@status=0; \
+	for case in moved_cell.def:fail moved_instance.gds:fail changed_cell.gds:fail metal_wire.gds:pass \
+	    metal_vias.gds:pass; do \
+	  copy=$${case%:*}; expected=$${case#*:}; \
+	  original=$(LOCK_DIR)/final.$${copy#*.}; \
+	  sed "s#$$original#$(LOCK_BAD_DIR)/$$copy#" $(LOCK_DIGEST) > $(LOCK_BAD_DIR)/$${copy%.*}.sha256; \
+	  if python3 scripts/top_digest.py $$(echo $(LOCK_BASE) | sed "s#$$original#$(LOCK_BAD_DIR)/$$copy#") \
+	      --against $(LOCK_BAD_DIR)/$${copy%.*}.sha256 > $(LOCK_BAD_DIR)/$${copy%.*}.log 2>&1; then \
+	    verdict=pass; else verdict=fail; fi; \
+	  if [ $$verdict = $$expected ]; then \
+	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOCK_BAD_DIR)/cases.log), as it must"; \
+	  else \
+	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOCK_BAD_DIR)/cases.log)"; status=1; \
+	  fi; \
+	done; \
+	if python3 scripts/partition_digest.py $(LOCK_DIR)/final.gds $(LOCK_BAD_DIR)/metal_wire.gds \
+	      --write $(LOCK_BAD_DIR)/whole_gds.sha256 && \
+	    [ $$(cut -d' ' -f1 $(LOCK_BAD_DIR)/whole_gds.sha256 | sort -u | wc -l) = 2 ]; then \
+	  echo "the digest of the whole GDS differs for metal_wire.gds, as it must"; \
+	else \
+	  echo "the whole GDS with the added wire has the same digest"; status=1; \
+	fi; \
+	exit $$status
 
 .PHONY: lock lock-source picture-lock
 # The routed top, and the change: added cells red, spare cells blue, the units' regions
@@ -985,8 +1048,9 @@ own-checks-lock:
 	$(MAKE) -k $(OWN_CHECKS) $(LOCK_CHECKS)
 
 # The design that ships is release 1.1: the partition and the ECO's top are signed off,
-# with the checks that the partition's hand-off stayed as release 1.0 left it and that the
-# [frozen] exceptions list what the ECO removed, and the own checks on the 1.1 layouts.
+# with the checks that the partition's hand-off stayed as release 1.0 left it, that the
+# rebuilt top matches the digest of release 1.1 and that the [frozen] exceptions list what
+# the ECO removed, and the own checks on the 1.1 layouts.
 # signoff-1.0 runs release 1.0's top and own checks as they were released.
 .PHONY: signoff-1.0
 signoff: partition top lock
@@ -994,7 +1058,7 @@ signoff: partition top lock
 	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
 	  | tee build/signoff/$(PARTITION).log
 	signoff run signoff/$(LOCK).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LOCK) | tee build/signoff/$(LOCK).log
-	$(MAKE) -k partition-unchanged lock-frozen-check own-checks-lock 2>&1 | tee build/signoff/own_checks_lock.log
+	$(MAKE) -k partition-unchanged lock-unchanged lock-frozen-check own-checks-lock 2>&1 | tee build/signoff/own_checks_lock.log
 
 signoff-1.0: partition top
 	@mkdir -p build/signoff

@@ -386,9 +386,32 @@ proc next_loads {net} {
   return $found
 }
 set fabric_flops [lmap cell [all_registers -clock hclk -cells] { get_full_name $cell }]
-# Spare scan flops of a later change (spare_*) stand outside the chains, their inputs tied.
+# Spare scan flops (spare_*) stand outside the chains while their scan input is tied. A
+# metal change that stitches one in keeps its name, so a spare whose scan input is no
+# longer on a tie cell's net is counted as a chain member.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set tied_spares 0
+set live_spares {}
 set scan_flops [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    if {[tied [$inst findITerm SI]]} {
+      incr tied_spares
+      continue
+    }
+    lappend live_spares [$inst getName]
+  }
   set inst
 }]
 set visited [dict create]
@@ -430,7 +453,7 @@ set longest_chain [tcl::mathfunc::max {*}$lengths]
 result chain_length [expr {$longest_chain <= $chain_limit && [llength $chain_faults] == 0}] \
   "lengths $lengths [join $chain_faults {; }]"
 result chain_cover [expr {[dict size $visited] == [llength $scan_flops]}] \
-  "[dict size $visited] of [llength $scan_flops] scan flops on the chains"
+  "[dict size $visited] of [llength $scan_flops] scan flops on the chains, $tied_spares tied spares left out, [llength $live_spares] live spares counted [lrange $live_spares 0 2]"
 set synchronizer_flops 0
 foreach inst $scan_flops {
   foreach pattern $scan_exclude_modules {
