@@ -213,4 +213,51 @@ Rows A1 to A4 come from the review of the move of the AHB-Lite pins and slave, w
 
 Rows L1 to L5 come from the review of change 1, the loop lock indication of release 1.1, which worked cases through the plan's section on the change before it was built. Each finding was checked against the plan and the specification before it was fixed.
 
+Review of change 2
+==================
+
+Change 2 is the loss-of-lock flag of release 1.2, made in metal only on release 1.1's top. One reviewer who had no part in it read the statement of work, the plan, release 1.1's specification, interface, status and slave RTL, its ECO patch and the spare cell notes. Each finding was checked against the plan and the specification before it was fixed. The same review found the capture logic, a read on a landing edge, the core reset, the unknown states, the spare count and the chain lengths sound.
+
+The model tests named here are in ``model/tests/test_lock_lost.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - M1
+     - ``STATUS`` shows ``LOCKED``. Software writes ``FREQ_INIT`` and reads ``STATUS`` once ``CFG_BUSY`` is 0. The snapshot that carries the drop lands a period later, so the read clears nothing and the next poll finds ``LOCK_LOST`` set by the software's own write. After a fabric reset while locked, the waiting snapshot shows ``LOCKED`` again and the replay's load then sets the flag.
+     - medium
+     - The specification and the interface give the procedure. After a write that drops ``LOCKED`` (``FREQ_INIT``, a change of ``LOCK_CFG`` or ``LOOP_EN``) and after a fabric reset, software waits until ``CFG_BUSY`` reads 0 and then reads ``STATUS`` until ``LOCKED`` reads 0 or ``LOCK_LOST`` reads 1. That read clears the flag. Both cases are in the interface's table of requests that meet.
+     - * ``+test=lock_lost_procedure`` (``FREQ_INIT`` write while locked and fabric reset while locked, each followed by the procedure; core reset while locked sets the flag)
+       * ``+test=lock_lost_drop`` (a later loss: drop of ``LOCKED`` between captures and on the capture edge, ``LOCK_LEN`` 1)
+       * ``+test=lock_tracking`` (steady tracking at the reset values also keeps ``LOCK_LOST`` at 0)
+       * model tests ``test_freq_init_write_without_procedure``, ``test_procedure_after_write`` (``FREQ_INIT``, ``LOCK_CFG``, ``LOOP_EN``), ``test_procedure_after_fabric_reset``, ``test_core_reset_sets_at_next_landing``, ``test_drop_between_captures``, ``test_drop_on_capture_edge``, and ``test_no_loss_in_steady_tracking`` at N = 6, 8 and 12
+     - planned, model tests written
+   * - M2
+     - The ECO and its ``[frozen]`` start are both the rebuilt top of release 1.1. A tool or library change that moves one repair buffer or filler in the rebuild would pass ``[frozen]``, yet the metal of release 1.2 would no longer fit the base layers of release 1.1.
+     - medium
+     - Release 1.1's top gets a committed digest (placement without dates, netlist, GDS base layers), as the partition has. The ECO checks the rebuilt start against it and stops before its first edit if they differ.
+     - * the digest check of release 1.1's top in ``make signoff``, seen to fail once on an altered start
+     - planned
+   * - M3
+     - The plan let ``LOCK_LOST`` take the nearest ``hclk`` leaf. Most flops at the north end sit below the status or configuration gate, so the flag would be clocked only on landings, and the clear of a read between landings would find no edge.
+     - low
+     - ``LOCK_LOST`` takes a leaf of the free ``hclk`` branch, never one below a gate. The core flop takes a leaf of the ungated ``core_clk``.
+     - * equivalence at sign-off
+       * ``+test=lock_lost_read`` (a read clears, a read on the copying edge, a read between landings clears)
+       * model tests ``test_receiver_rules``, ``test_read_between_landings_clears`` and ``test_set_and_clear_on_one_edge``
+     - planned, model tests written
+   * - M4
+     - The top's floorplan check compares the chain walk with the scan flops not named ``spare_``. The two spare flops keep their names in a change in metal only, so the walk finds two more flops than expected and fails.
+     - low
+     - The check excludes only the spare flops whose scan input is still tied, and counts a spare flop as a chain member once its scan input is connected.
+     - * the top floorplan check on the 1.2 top, and its bad input
+     - planned
+
 Architectural changes made later get the same review before they are built, and their cases are added here.

@@ -54,7 +54,7 @@ All registers are 32 bits. Unused bits read 0 and ignore writes.
 ======  ==================  ======  ===========  ===================================================================
 offset  name                access  reset        fields
 ======  ==================  ======  ===========  ===================================================================
-0x00    ``ID``              RO      0x4350_0602  [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 2
+0x00    ``ID``              RO      0x4350_0603  [31:16] 0x4350, [15:8] TEST_PHASES, [7:0] version 3
 0x04    ``CTRL``            RW      0x0000_0000  [0] RUN: accept symbols, [1] LOOP_EN: close the frequency loop
 0x08    ``SC_ENABLE``       RW      0x0000_00FF  [7:0] subcarrier k accepts symbols when bit k is 1
 0x0C    ``FREQ_INIT``       RW      0x0000_0000  [15:0] initial frequency word, signed, turns per symbol times 2**16
@@ -63,7 +63,7 @@ offset  name                access  reset        fields
 0x18    ``GAIN_HI``         RW      0x4040_4040  byte k-4: gain of subcarrier k (k = 4 to 7)
 0x1C    ``LOCK_CFG``        RW      0x0040_0042  [10:0] LOCK_THR: largest magnitude of sum_im that counts, in phasor-sum LSB,
                                                  [23:16] LOCK_LEN: valid sums in a row for LOCKED, 0 keeps LOCKED at 0
-0x20    ``STATUS``          RO      0x0000_0000  [0] READY, [1] CFG_BUSY, [2] CORE_LOADED, [3] LOCKED
+0x20    ``STATUS``          RO      0x0000_0000  [0] READY, [1] CFG_BUSY, [2] CORE_LOADED, [3] LOCKED, [4] LOCK_LOST
 0x24    ``FREQ_WORD``       RO      0x0000_0000  [15:0] broadcast frequency word
 0x28    ``PHASOR_SUM``      RO      0x0000_0000  [10:0] sum_re, [26:16] sum_im, of the last sum with a valid report
 0x2C    ``EST_LO``          RO      0x0000_0000  byte k: estimate of subcarrier k, [5:4] quadrant, [3:0] index
@@ -75,11 +75,11 @@ offset  name                access  reset        fields
 0x44    ``ACTIVE_LOCK``     RO      0x0000_0000  core copy of LOCK_CFG [23:0]
 ======  ==================  ======  ===========  ===================================================================
 
-``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. Every other status field comes from the latest status snapshot, whose reset value is 0. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
+``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. ``LOCK_LOST`` is held in the hclk domain too (loss of lock below). Every other status field comes from the latest status snapshot, whose reset value is 0. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
 
-The reset values of ``ID`` and ``LOCK_CFG`` are given at ``TEST_PHASES`` = 6, the built count. ``LOCK_THR`` resets to two estimate steps, ``2*PH_IM[1]`` (66 at 6, 50 at 8 and 34 at 12 test phases), and ``LOCK_LEN`` to 64 (specification, lock indication). In release 1.0 the ID version is 1, offsets 0x1C and 0x44 are not in the register map, and ``STATUS[3]`` reads 0.
+The reset values of ``ID`` and ``LOCK_CFG`` are given at ``TEST_PHASES`` = 6, the built count. ``LOCK_THR`` resets to two estimate steps, ``2*PH_IM[1]`` (66 at 6, 50 at 8 and 34 at 12 test phases), and ``LOCK_LEN`` to 64 (specification, lock indication). In release 1.1 the ID version is 2, ``STATUS[3]`` shows ``LOCKED`` as it was on the capture edge of the snapshot alone, and ``STATUS[4]`` reads 0. In release 1.0 the ID version is 1, offsets 0x1C and 0x44 are not in the register map, and ``STATUS[3]`` and ``STATUS[4]`` read 0.
 
-``LOCKED`` is 1 while each of the last ``LOCK_LEN`` valid phasor sums stayed within ``LOCK_THR``. The reset threshold lets the eight estimates move by two steps together in one cycle. At the reset values it tells a tracking loop from one that is pulling in from a large offset or has no signal, but it does not resolve a frequency error of a few tens of word LSB. It keeps its value while no phasor sums arrive. It reads 0:
+``LOCKED`` is 1 while each of the last ``LOCK_LEN`` valid phasor sums stayed within ``LOCK_THR``. ``STATUS[3]`` reads 1 only if ``LOCKED`` was 1 on every core edge of the snapshot period, so a drop that recovers between two captures still shows as 0 in the next snapshot. The reset threshold lets the eight estimates move by two steps together in one cycle. At the reset values it tells a tracking loop from one that is pulling in from a large offset or has no signal, but it does not resolve a frequency error of a few tens of word LSB. It keeps its value while no phasor sums arrive. It reads 0:
 
 * while ``LOCK_LEN`` is 0 or ``LOOP_EN`` is 0
 * after a core reset, until the count reaches ``LOCK_LEN`` again
@@ -87,6 +87,23 @@ The reset values of ``ID`` and ``LOCK_CFG`` are given at ``TEST_PHASES`` = 6, th
 * after a landing that changes ``LOCK_CFG`` or ``LOOP_EN``, until ``LOCK_LEN`` new sums have stayed within the threshold.
 
 A short ``LOCK_LEN`` can be met by the first sums after a wrong ``FREQ_INIT``, before the estimates have moved, so software that writes ``FREQ_INIT`` should keep ``LOCK_LEN`` at 64 or more.
+
+Loss of lock
+------------
+
+``LOCK_LOST`` is sticky and records that ``STATUS[3]`` fell from 1 to 0, so software that polls ``STATUS`` sees every loss of lock once.
+
+* It is set on the ``hclk`` edge that copies a snapshot whose ``LOCKED`` is 0 while ``STATUS[3]`` holds 1.
+* An accepted read of ``STATUS`` clears it at the end of its data phase and returns the value from before the clear. The read after it returns 0 unless a new snapshot has set it again.
+* A set and a read's clear on one edge leave it set.
+* The fabric reset clears it, with the rest of ``STATUS``. The core reset does not, so a core reset while ``STATUS`` shows ``LOCKED`` sets it when the first snapshot captured after the reset lands.
+
+Some writes drop ``LOCKED`` on purpose: a write of ``FREQ_INIT``, and a write that changes ``LOCK_CFG`` or ``LOOP_EN``. Once ``STATUS`` has shown ``LOCKED``, each of them sets ``LOCK_LOST``, and so does the replay after a fabric reset. The snapshot that carries the drop can land after ``CFG_BUSY`` has fallen, so one read taken then can still show ``LOCKED`` at 1 and leave the flag to be set by the write itself. After such a write, and after a fabric reset, software must:
+
+#. read ``STATUS`` until ``CFG_BUSY`` reads 0,
+#. then read ``STATUS`` until ``LOCKED`` reads 0 or ``LOCK_LOST`` reads 1.
+
+The last read clears the flag, and from then on ``LOCK_LOST`` reads 1 only after a later loss.
 
 Requests that meet
 ------------------
@@ -178,6 +195,26 @@ Where two requests can meet on one register, one held word or one memory word, t
    * - fabric reset during a count
      - The core keeps counting until the replay of the reset values lands. Its frequency load clears the count and starts the hold, and ``LOOP_EN`` 0 then keeps the count at 0.
      - ``lock_reset``
+   * - drop of ``LOCKED`` between two captures, or on a capture edge
+     - The snapshot captured next, or on that edge, shows ``LOCKED`` at 0, even when ``LOCKED`` is back at 1 on the capture edge. Its landing sets ``LOCK_LOST`` if ``STATUS[3]`` holds 1.
+     - ``lock_lost_drop``
+   * - read of ``STATUS`` whose data phase ends on the ``hclk`` edge that copies a snapshot
+     - The read returns the older snapshot and ``LOCK_LOST`` as they were before the edge. If the new snapshot's ``LOCKED`` is 0 while ``STATUS[3]`` holds 1, the set wins over the read's clear and the next read returns ``LOCK_LOST`` at 1. Otherwise the read clears ``LOCK_LOST``.
+     - ``lock_lost_read``
+   * - write of ``FREQ_INIT``, or a write that changes ``LOCK_CFG`` or ``LOOP_EN``, while ``STATUS`` shows ``LOCKED``
+     - ``LOCKED`` drops in the core, and the snapshot that carries the drop sets ``LOCK_LOST`` when it lands, which can be after ``CFG_BUSY`` has fallen. The read that ends the procedure above clears it. A single read as soon as ``CFG_BUSY`` reads 0 can leave it to be set by the write.
+     - ``lock_lost_procedure``
+   * - fabric reset while ``STATUS`` shows ``LOCKED``
+     - The reset clears ``STATUS[3]`` and ``LOCK_LOST``. The snapshot that waits in the core lands first and can show ``LOCKED`` at 1 again. The replay's frequency load then drops ``LOCKED``, and the next snapshot to land sets ``LOCK_LOST``, which the procedure above clears.
+     - ``lock_lost_procedure``
+   * - fabric reset on the edge that would set ``LOCK_LOST``
+     - The reset wins, because no snapshot lands while the fabric reset is asserted. The waiting snapshot lands on the first edge after the release, over a ``STATUS[3]`` of 0, so it sets nothing.
+     - none (model test only)
+   * - core reset while ``STATUS`` shows ``LOCKED``
+     - ``STATUS`` keeps the last snapshot taken before the reset, and ``LOCK_LOST`` keeps its value. The first snapshot captured after the reset shows ``LOCKED`` at 0, and its landing sets ``LOCK_LOST``.
+     - ``lock_lost_procedure``
+
+Rows that name ``LOCK_LOST`` describe release 1.2. In release 1.1 the same cases leave ``STATUS[4]`` at 0, and a drop of ``LOCKED`` that recovers between two captures does not show in ``STATUS[3]``.
 
 Partition (``cpr_subcarrier``)
 ==============================
