@@ -557,6 +557,102 @@ lock: $(LOCK_DIR)/gds.stamp $(LOCK_DIR)/views.stamp picture-lock
 	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(LOCK_DIR)/$$stage.timing.txt)"; \
 	done | tee $(LOCK_DIR)/timing_by_stage.txt
 
+# RELEASE 1.2: LOSS-OF-LOCK FLAG, METAL ONLY
+# The change is made on release 1.1's final top as the stages above rebuild it, from spare
+# cells alone: no cell is added, removed, moved or resized. Its RTL and test change is
+# eco/lossflag.patch, applied on top of release 1.1's patched copy. The gate-level patch is
+# written by hand in the spare cells' terms (flow/lossflag/patch.tcl), and equivalence with
+# the synthesized RTL of release 1.2 proves it.
+LOSS := $(TOP)_lossflag
+LOSS_DIR := build/$(LOSS)
+LOSS_SRC := build/eco12/src
+LOSS_PATCH := eco/lossflag.patch
+LOSS_DESIGN := build/eco12/design.json
+LOSS_FLOW_INPUTS := flow/lossflag/settings.tcl flow/lossflag/patch.tcl $(TOP_FLOW_INPUTS)
+loss_design_files = $$(python3 -c 'import json, sys; print(" ".join("$(LOSS_SRC)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(LOSS_SRC)/design.json)
+
+$(LOSS_SRC)/patch.stamp: $(LOCK_SRC)/patch.stamp $(LOSS_PATCH) scripts/relocate_design.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_SRC)/rtl.hash,\
+	  rm -rf $(LOSS_SRC) && mkdir -p $(LOSS_SRC) && cp -r $(addprefix $(LOCK_SRC)/,$(LOCK_COPIED)) $(LOSS_SRC)/ && \
+	  rm -rf $(LOSS_SRC)/tests/cases && cp -r tests/cases $(LOSS_SRC)/tests/cases && \
+	  patch -d $(LOSS_SRC) -p1 --no-backup-if-mismatch --quiet < $(LOSS_PATCH) && \
+	  (cd $(LOSS_SRC) && python3 model/gen_cases.py) > build/eco12/gen_cases.log && \
+	  python3 scripts/relocate_design.py $(LOSS_SRC)/design.json $(LOSS_SRC) $(LOSS_DESIGN) && \
+	  cat $(loss_design_files) | sha256sum > $(LOSS_SRC)/rtl.hash)
+
+loss-source: $(LOSS_SRC)/patch.stamp
+
+$(LOSS_SRC)/rtl.hash: $(LOSS_SRC)/patch.stamp
+
+$(LOSS_DIR)/synth.stamp: $(LOSS_SRC)/rtl.hash $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SETTINGS) $(FLOW_COMMON) \
+                        scripts/flatten_units.tcl FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_DIR)/synth.v,\
+	  rm -rf $(LOSS_DIR)/units && mkdir -p $(LOSS_DIR)/units && \
+	  SYNTH_TOP=$(TOP) SYNTH_OUT=$(LOSS_DIR)/units SYNTH_RTL="$(loss_design_files)" SYNTH_LIBS="$(TOP_LIBS)" \
+	  SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	  SYNTH_BLACKBOX="$(PARTITION)" SYNTH_KEEP="$(SYNC_MODULES) $(TOP_UNITS)" \
+	  $(SYNTH) > $(LOSS_DIR)/synth.log 2>&1 && \
+	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(LOSS_DIR)/synth.log && \
+	  UNITS_IN=$(LOSS_DIR)/units/synth.v UNITS_OUT=$(LOSS_DIR)/synth.v UNITS_SYNCHRONIZERS="$(SYNC_MODULES)" \
+	    UNITS="$(TOP_UNITS)" yosys -q -c scripts/flatten_units.tcl > $(LOSS_DIR)/flatten_units.log 2>&1 && \
+	  python3 scripts/cell_report.py $(LOSS_DIR)/synth.v | tee $(LOSS_DIR)/synth.summary.txt)
+
+# Edit, route and write the change. The edit stage first compares the start with the
+# committed digest of release 1.1's top, and stops if they differ.
+$(LOSS_DIR)/edit.stamp: $(LOCK_DIR)/final.stamp flow/lossflag/edit.tcl $(LOSS_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_DIR)/edit.def,\
+	  $(MAKE) --no-print-directory lock-unchanged && \
+	  BUILD_DIR=$(LOSS_DIR) $(call PNR,flow/lossflag/edit.tcl,$(LOSS_DIR)/edit.log) > /dev/null && \
+	  grep -E '^(core|fabric|output) end|^  [A-Z]|^scan chain|^longest|^changed nets' $(LOSS_DIR)/edit.log \
+	    | tee $(LOSS_DIR)/edit.summary.txt)
+
+# Each round routes the changed nets with every other net held, splices them into the
+# edited DEF and checks the result with all nets as they are. A violation of a changed net
+# becomes a keep-out of the next round, and the stage fails if the last round leaves one.
+LOSS_ROUTE_ROUNDS := 4
+$(LOSS_DIR)/route.stamp: $(LOSS_DIR)/edit.stamp flow/lossflag/route.tcl flow/lossflag/check.tcl scripts/splice_routes.py \
+                         $(LOSS_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_DIR)/route.def,\
+	  rm -f $(LOSS_DIR)/route_keepouts.txt $(LOSS_DIR)/route.def && \
+	  for round in $$(seq $(LOSS_ROUTE_ROUNDS)); do \
+	    BUILD_DIR=$(LOSS_DIR) $(call PNR,flow/lossflag/route.tcl,$(LOSS_DIR)/route_$$round.log) > /dev/null && \
+	    python3 scripts/splice_routes.py $(LOSS_DIR)/edit.def $(LOSS_DIR)/route_scratch.def \
+	      $(LOSS_DIR)/changed_nets.txt $(LOSS_DIR)/route.def && \
+	    BUILD_DIR=$(LOSS_DIR) $(call PNR,flow/lossflag/check.tcl,$(LOSS_DIR)/check_$$round.log) > /dev/null || exit 1; \
+	    grep '^routing violations' $(LOSS_DIR)/check_$$round.log; \
+	    if grep -q '^routing violations of changed nets: 0$$' $(LOSS_DIR)/check_$$round.log; then break; fi; \
+	    if [ $$round -eq $(LOSS_ROUTE_ROUNDS) ]; then rm -f $(LOSS_DIR)/route.def; exit 1; fi; \
+	  done)
+
+$(LOSS_DIR)/final.stamp: $(LOSS_DIR)/route.stamp flow/lossflag/final.tcl $(LOSS_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_DIR)/final.odb,\
+	  BUILD_DIR=$(LOSS_DIR) $(call PNR,flow/lossflag/final.tcl,$(LOSS_DIR)/final.log) > /dev/null && \
+	  ! grep -E '$(PNR_SDC_FAULTS)' $(LOSS_DIR)/final.log && \
+	  grep -E '^(worst slack|tns)' $(LOSS_DIR)/final.log | tee $(LOSS_DIR)/final.timing.txt)
+
+$(LOSS_DIR)/gds.stamp: $(LOSS_DIR)/final.stamp $(PART_DIR)/gds.stamp flow/partition/gds.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_DIR)/final.gds,\
+	  python3 flow/partition/gds.py $(LOSS_DIR)/final.def $(LOSS_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    'fakeregfile_*' $(TOP_LEFS) -- $(PART_CELL_GDS) $(PART_DIR)/final.gds > $(LOSS_DIR)/gds.log 2>&1)
+
+$(eval $(call views_stage,$(LOSS_DIR),flow/top,$(TOP),$(LOSS_FLOW_INPUTS)))
+
+# The spare cells in use (blue) and the wires of the changed nets (red), over the whole top,
+# at the north end of the spine and at the status sender
+.PHONY: lossflag loss-source picture-loss
+picture-loss: $(LOSS_DIR)/final.stamp
+	BUILD_DIR=$(LOSS_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture_routed.tcl \
+	  > $(LOSS_DIR)/picture_routed.log 2>&1
+	python3 scripts/change_picture.py $(LOSS_DIR)/final.def $(LOSS_DIR)/spares_used.txt $(LOSS_DIR)/change.png \
+	  --nets $(LOSS_DIR)/changed_nets.txt --block-size $(PART_SIZE) --width 300
+	python3 scripts/change_picture.py $(LOSS_DIR)/final.def $(LOSS_DIR)/spares_used.txt $(LOSS_DIR)/change_north.png \
+	  --nets $(LOSS_DIR)/changed_nets.txt --block-size $(PART_SIZE) --width 600 --area 0 440 140 493
+	python3 scripts/change_picture.py $(LOSS_DIR)/final.def $(LOSS_DIR)/spares_used.txt $(LOSS_DIR)/change_core.png \
+	  --nets $(LOSS_DIR)/changed_nets.txt --block-size $(PART_SIZE) --width 400 --area 70 226 115 262
+
+lossflag: $(LOSS_DIR)/gds.stamp $(LOSS_DIR)/views.stamp picture-loss
+	@cat $(LOSS_DIR)/edit.summary.txt $(LOSS_DIR)/final.timing.txt
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of both levels on their placed layouts. Both run, and
 # the target fails if either does.
@@ -591,10 +687,11 @@ early-ci: $(TOP_DIR)/synth.stamp $(PART_DIR)/place_detail.stamp
 	exit $$status
 
 # Each sign-off run gets a folder of its own, since a run empties its folder first. The
-# partition, release 1.0's top and the top of release 1.1 (the patched copy) run side by side.
+# partition, release 1.0's top and the top of release 1.2 (the patched copy) run side by
+# side. Release 1.1's bench runs in signoff-1.1, as three benches do not fit CI's time.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-SIGNOFF_CI_RUNS := "$(PARTITION)" "$(TOP) -D views=build/no_views" "$(LOCK) -D views=build/no_views"
-signoff-function: $(LOCK_SRC)/patch.stamp
+SIGNOFF_CI_RUNS := "$(PARTITION)" "$(TOP) -D views=build/no_views" "$(LOSS) -D views=build/no_views"
+signoff-function: $(LOSS_SRC)/patch.stamp
 	@mkdir -p build/signoff; pids=""; \
 	for run in $(SIGNOFF_CI_RUNS); do \
 	  set -- $$run; level=$$1; shift; \
@@ -602,17 +699,19 @@ signoff-function: $(LOCK_SRC)/patch.stamp
 	    --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(PARTITION) $(TOP) $(LOCK); do \
+	for level in $(PARTITION) $(TOP) $(LOSS); do \
 	  echo "$$level:"; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$level.log; \
 	done; \
 	exit $$status
 
-# The model's tests, of release 1.0 and of the patched copy
-model-test: $(LOCK_SRC)/patch.stamp
+# The model's tests, of release 1.0 and of both patched copies
+model-test: $(LOSS_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOCK_SRC)/model/tests
+	python3 -m pytest -q -p no:cacheprovider $(LOSS_SRC)/model/tests
 
-ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests four-state-lock
+ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests four-state-lock \
+  four-state-loss
 
 # OWN TESTS
 # Loop and data-path latency, and no unknown control output after reset, each also run on
@@ -628,10 +727,14 @@ own-tests:
 	$(MAKE) four-state four-state-bad
 	@echo "own tests failed their bad inputs, as they must"
 
-# Release 1.1's RTL, with the patched test, which also sets LOCK_CFG and reads ACTIVE_LOCK
-.PHONY: four-state-lock
+# Release 1.1's RTL, with the patched test, which also sets LOCK_CFG and reads ACTIVE_LOCK,
+# and release 1.2's, whose test starts both new flops unknown
+.PHONY: four-state-lock four-state-loss
 four-state-lock: $(LOCK_SRC)/patch.stamp
 	$(MAKE) four-state four-state-bad $(LOCK_CHECKS)
+
+four-state-loss: $(LOSS_SRC)/patch.stamp
+	$(MAKE) four-state four-state-bad $(LOSS_CHECKS)
 
 # FOUR-STATE SIMULATION
 # No control output is unknown after either reset, on the RTL of CHECK_DESIGN with the test
@@ -1047,13 +1150,27 @@ LOCK_CHECKS := CHECK_TOP_DIR=build/$(TOP)_lock CHECK_SOURCES=build/eco/src CHECK
 own-checks-lock:
 	$(MAKE) -k $(OWN_CHECKS) $(LOCK_CHECKS)
 
-# The design that ships is release 1.1: the partition and the ECO's top are signed off,
-# with the checks that the partition's hand-off stayed as release 1.0 left it, that the
-# rebuilt top matches the digest of release 1.1 and that the [frozen] exceptions list what
-# the ECO removed, and the own checks on the 1.1 layouts.
-# signoff-1.0 runs release 1.0's top and own checks as they were released.
-.PHONY: signoff-1.0
-signoff: partition top lock
+# The same on the release 1.2 top, the metal change's build with its patched RTL, bench and
+# cases, in build/checks/marfa_cpr_lossflag and build/skew/marfa_cpr_lossflag
+.PHONY: own-checks-loss
+LOSS_CHECKS := CHECK_TOP_DIR=build/$(TOP)_lossflag CHECK_SOURCES=build/eco12/src CHECK_DESIGN=build/eco12/design.json
+own-checks-loss:
+	$(MAKE) -k $(OWN_CHECKS) $(LOSS_CHECKS)
+
+# The design that ships is release 1.2: the partition and the metal change's top are signed
+# off, with the checks that the partition's hand-off stayed as release 1.0 left it and that
+# the rebuilt start matches the digest of release 1.1, and the own checks on the 1.2 layouts.
+# signoff-1.1 and signoff-1.0 run the earlier releases' tops and own checks as they were
+# released.
+.PHONY: signoff-1.1 signoff-1.0
+signoff: partition top lock lossflag
+	@mkdir -p build/signoff
+	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
+	  | tee build/signoff/$(PARTITION).log
+	signoff run signoff/$(LOSS).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LOSS) | tee build/signoff/$(LOSS).log
+	$(MAKE) -k partition-unchanged lock-unchanged own-checks-loss 2>&1 | tee build/signoff/own_checks_loss.log
+
+signoff-1.1: partition top lock
 	@mkdir -p build/signoff
 	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
 	  | tee build/signoff/$(PARTITION).log

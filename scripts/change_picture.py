@@ -1,6 +1,6 @@
 """Picture of an ECO's placement: the partitions, the units' regions, the released cells,
-and the cells that the change added, with the spare cells apart. Written as PPM and turned
-into PNG by ImageMagick."""
+and the cells that the change added, with the spare cells apart, and optionally the wires
+of the changed nets. Written as PPM and turned into PNG by ImageMagick."""
 import argparse
 import re
 import subprocess
@@ -16,6 +16,24 @@ ADDED = (220, 30, 30)
 SPARE = (30, 60, 220)
 
 
+def segments(line, units):
+    """Wire segments of one line of a net's routing, as (x0, y0, x1, y1) in um."""
+    found = []
+    statement = re.search(r"(?:ROUTED|NEW) \S+ (.*)", line)
+    if not statement:
+        return found
+    previous = None
+    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement.group(1).split(" RECT ")[0]):
+        if previous is None:
+            point = (int(x) / units, int(y) / units)
+        else:
+            point = (previous[0] if x == "*" else int(x) / units, previous[1] if y == "*" else int(y) / units)
+        if previous is not None:
+            found.append((*previous, *point))
+        previous = point
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -24,9 +42,16 @@ def main():
     parser.add_argument("--block-size", nargs=2, type=float, required=True, help="partition width and height, um")
     parser.add_argument("--width", type=int, default=600, help="pixels across the die")
     parser.add_argument("--area", nargs=4, type=float, help="x0 y0 x1 y1 in um, to draw a part only")
+    parser.add_argument("--nets", help="names of the changed nets, one a line, whose wires are drawn")
     args = parser.parse_args()
     with open(args.added) as handle:
         added = set(line.strip() for line in handle if line.strip())
+    nets = set()
+    if args.nets:
+        with open(args.nets) as handle:
+            nets = set(line.strip() for line in handle if line.strip())
+    wires = []
+    net = None
     components = []
     regions = []
     die = None
@@ -43,6 +68,8 @@ def main():
                 section = "regions"
             elif line.startswith("COMPONENTS"):
                 section = "components"
+            elif line.startswith("NETS"):
+                section = "nets"
             elif line.startswith("END "):
                 section = None
             elif section == "regions" and line.strip().startswith("- "):
@@ -53,6 +80,12 @@ def main():
                 if match:
                     name, cell, x, y = match.groups()
                     components.append((name.replace("\\", ""), cell, int(x) / units, int(y) / units))
+            elif section == "nets" and nets:
+                words = line.split()
+                if words[:1] == ["-"]:
+                    net = words[1]
+                if net in nets:
+                    wires.extend(segments(line, units))
     if die is None or not components:
         sys.exit(f"FAIL {args.def_file}: no die area or no placed component")
     x0, y0, x1, y1 = args.area if args.area else die
@@ -85,6 +118,8 @@ def main():
     for numbers in regions:
         for index in range(0, len(numbers) - 3, 4):
             box(*numbers[index:index + 4], REGION, fill=False)
+    for ax, ay, bx, by in wires:
+        box(min(ax, bx), min(ay, by), max(ax, bx), max(ay, by), ADDED)
     for name, cell, x, y in components:
         if name in added:
             colour = SPARE if name.startswith("spare_") else ADDED
