@@ -599,7 +599,7 @@ $(LOSS_DIR)/synth.stamp: $(LOSS_SRC)/rtl.hash $(TOP_SDC) $(SYNTH_SCRIPT) tools/t
 
 # Edit, route and write the change. The edit stage first compares the start with the
 # committed digest of release 1.1's top, and stops if they differ.
-$(LOSS_DIR)/edit.stamp: $(LOCK_DIR)/final.stamp flow/lossflag/edit.tcl $(LOSS_FLOW_INPUTS) FORCE
+$(LOSS_DIR)/edit.stamp: $(LOCK_DIR)/final.stamp $(LOCK_DIR)/gds.stamp flow/lossflag/edit.tcl $(LOSS_FLOW_INPUTS) FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_DIR)/edit.def,\
 	  $(MAKE) --no-print-directory lock-unchanged && \
 	  BUILD_DIR=$(LOSS_DIR) $(call PNR,flow/lossflag/edit.tcl,$(LOSS_DIR)/edit.log) > /dev/null && \
@@ -1189,7 +1189,7 @@ signoff-1.0: partition top
 # Small copies of the layout pictures, in 64 colours, for the documents and the README
 .PHONY: doc-images
 doc_image = convert $(1) -resize $(2)x -colors 64 -strip PNG8:doc/images/$(3).png
-doc-images: picture-routed picture-top picture-top-routed picture-top-congestion picture-lock
+doc-images: picture-routed picture-top picture-top-routed picture-top-congestion picture-lock picture-loss
 	$(call doc_image,$(PART_DIR)/routed.png,300,partition_routed)
 	$(call doc_image,$(TOP_DIR)/placed.png,240,top_placed)
 	$(call doc_image,$(TOP_DIR)/routed.png,240,top_routed)
@@ -1197,3 +1197,7 @@ doc-images: picture-routed picture-top picture-top-routed picture-top-congestion
 	cp $(LOCK_DIR)/change.png doc/images/lock_change.png
 	cp $(LOCK_DIR)/change_middle.png doc/images/lock_change_middle.png
 	$(call doc_image,$(LOCK_DIR)/routed.png,240,lock_routed)
+	cp $(LOSS_DIR)/change.png doc/images/lossflag_change.png
+	cp $(LOSS_DIR)/change_north.png doc/images/lossflag_change_north.png
+	cp $(LOSS_DIR)/change_core.png doc/images/lossflag_change_core.png
+	$(call doc_image,$(LOSS_DIR)/routed.png,240,lossflag_routed)

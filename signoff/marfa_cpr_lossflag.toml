@@ -181,12 +181,13 @@ workload = "test=workload,cases=cases"
 # The start is release 1.1's final top as make rebuilds it, which the edit stage has compared
 # with the committed digest. Every placed cell, fill and spares included, stays the same cell
 # in the same place, and the pins, their order and the outline stay. The layers listed carry
-# nothing of the change: it routes on M2 to M5 with the cell pins on M1, and the changed nets
-# lose their old wires, some of which ran on M6.
+# nothing of the change: it routes on M2 to M6 with the cell pins on M1, and the changed nets
+# lose their old wires, which reached M6 and, on the core clock leaf of the new flop, one via
+# up to M7.
 [frozen]
 start = "build/marfa_cpr_lock/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # TARGETS OF THE CHANGE
 # Set from the gate-level patch before the run: 19 spare cells are connected and no cell is

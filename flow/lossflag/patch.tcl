@@ -1,9 +1,12 @@
 # SIGNALS OF RELEASE 1.1
-# Each is the net on a pin of release 1.1's top, read before any edit.
+# Each is the net on a pin of release 1.1's top, read before any edit. The core flop takes
+# the free leaf of the status sender's handshake rather than the one of the estimator's
+# valid pipeline, whose launch into the F0 to F1 sum would come 1.7 ps later once the leaf is
+# routed again.
 set release_signals {
   locked              {u_status_sender.held_locked$_DFF_P_ D}
   capture             {u_status_sender.u_held_gate.u_icg ENA}
-  core_leaf           {u_freq_estimator.f1_valid$_SDFF_PP0_ CLK}
+  core_leaf           {u_status_sender.status_request$_SDFFE_PP0P_ CLK}
   core_scan_enable    {u_freq_estimator.f0_re\[48\]$_DFF_P_ SE}
   core_scan_link      {u_freq_estimator.f0_valid\[5\]$_SDFF_PP0_ SI}
   status_landing      {u_status_receiver.u_status_gate.u_icg ENA}

@@ -17,11 +17,10 @@ set change_ends {
 }
 
 # ROUTING
-# The change keeps to the lowest layers that carry it. Every other net is held as it
-# was, and M7 and above are left untouched.
+# The change keeps to M6 and below, and every other net is held as it was. The changed
+# nets lose their old wires, which reached M6 and, on one core clock leaf, M7 by one via.
 set eco_bottom_layer M2
 set eco_top_layer M6
-set held_layers {V6 M7 V7 M8 V8 M9}
 # Areas that the routing check covers, x1 y1 x2 y2 in um: the north end of the spine with the
 # read data ports, and the status sender at the middle
 set check_areas {
