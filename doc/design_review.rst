@@ -238,13 +238,13 @@ The model tests named here are in ``model/tests/test_lock_lost.py``.
        * ``+test=lock_lost_drop`` (a later loss: drop of ``LOCKED`` between captures and on the capture edge, ``LOCK_LEN`` 1)
        * ``+test=lock_tracking`` (steady tracking at the reset values also keeps ``LOCK_LOST`` at 0)
        * model tests ``test_freq_init_write_without_procedure``, ``test_procedure_after_write`` (``FREQ_INIT``, ``LOCK_CFG``, ``LOOP_EN``), ``test_procedure_after_fabric_reset``, ``test_core_reset_sets_at_next_landing``, ``test_drop_between_captures``, ``test_drop_on_capture_edge``, and ``test_no_loss_in_steady_tracking`` at N = 6, 8 and 12
-     - planned, model tests written
+     - written, met: the three bench runs and ``lock_tracking`` pass on the 1.2 RTL and on the 1.2 netlists at sign-off; 14 model tests pass
    * - M2
      - The ECO and its ``[frozen]`` start are both the rebuilt top of release 1.1. A tool or library change that moves one repair buffer or filler in the rebuild would pass ``[frozen]``, yet the metal of release 1.2 would no longer fit the base layers of release 1.1.
      - medium
      - Release 1.1's top gets a committed digest (placement without dates, netlist, GDS base layers), as the partition has. The ECO checks the rebuilt start against it and stops before its first edit if they differ.
      - * the digest check of release 1.1's top in ``make signoff``, seen to fail once on an altered start
-     - planned
+     - written, met: ``make lock-unchanged`` passes before the edit, and ``make lock-unchanged-bad`` fails on a moved cell, a moved instance and a changed cell shape (``runs/eco_lossflag.rst``)
    * - M3
      - The plan let ``LOCK_LOST`` take the nearest ``hclk`` leaf. Most flops at the north end sit below the status or configuration gate, so the flag would be clocked only on landings, and the clear of a read between landings would find no edge.
      - low
@@ -252,12 +252,12 @@ The model tests named here are in ``model/tests/test_lock_lost.py``.
      - * equivalence at sign-off
        * ``+test=lock_lost_read`` (a read clears, a read on the copying edge, a read between landings clears)
        * model tests ``test_receiver_rules``, ``test_read_between_landings_clears`` and ``test_set_and_clear_on_one_edge``
-     - planned, model tests written
+     - written, met: equivalence passes at sign-off with the flag flop on ``hclk_free_delay_net9538``; ``lock_lost_read`` passes, and fails on an RTL copy with the flag clocked only on landings
    * - M4
      - The top's floorplan check compares the chain walk with the scan flops not named ``spare_``. The two spare flops keep their names in a change in metal only, so the walk finds two more flops than expected and fails.
      - low
      - The check excludes only the spare flops whose scan input is still tied, and counts a spare flop as a chain member once its scan input is connected.
      - * the top floorplan check on the 1.2 top, and its bad input
-     - planned
+     - written, met: the top floorplan check passes on the 1.2 top (3,178 of 3,178 scan flops, 2 live spares counted), and ``make check-floorplan-top-spare-bad`` fails as it must
 
 Architectural changes made later get the same review before they are built, and their cases are added here.

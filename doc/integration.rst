@@ -118,12 +118,12 @@ The block has 70 chains of at most 700 flops, and no chain mixes clocks.
 6 + 8k + j              chain j of ``u_sc<k>`` (j, k 0-7)    ``core_clk``
 ======================  ===================================  ============
 
-``scan_out`` uses the same numbering. Synchronizer flops are not on any chain. Each partition chain holds 396 to 398 flops, and the top's own chains 478 to 565 in release 1.1 (420 to 528 in release 1.0), so a shift of 565 cycles flushes every chain (``make scan-check``). ``scan_en`` must be 0 in ``func`` and 1 in ``shift``; it reaches every scan flop and every clock gate's test enable through a buffer tree at each level.
+``scan_out`` uses the same numbering. Synchronizer flops are not on any chain. Each partition chain holds 396 to 398 flops, and the top's own chains 479 to 565 in release 1.2 (478 to 565 in release 1.1, 420 to 528 in release 1.0), so a shift of 565 cycles flushes every chain (``make scan-check``). ``scan_en`` must be 0 in ``func`` and 1 in ``shift``; it reaches every scan flop and every clock gate's test enable through a buffer tree at each level.
 
 Hand-off views
 ==============
 
-The block that ships is release 1.1, the loop lock indication made as an ECO on release 1.0's routed top (``runs/eco_lock.rst``). ``make`` builds release 1.0's views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition, and ``make lock`` builds release 1.1's top in ``build/marfa_cpr_lock`` with the same files. The partition's views and GDS are the same for both releases (``make partition-unchanged``). Each level's views can also be built alone. The list below names release 1.0's files; those of release 1.1 have the same names under ``build/marfa_cpr_lock``, and the target ``lock`` builds them all.
+The block that ships is release 1.2, the loss-of-lock flag made in metal only on release 1.1's top (``runs/eco_lossflag.rst``), which added the loop lock indication as an ECO on release 1.0's routed top (``runs/eco_lock.rst``). ``make`` builds release 1.0's views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition, ``make lock`` builds release 1.1's top in ``build/marfa_cpr_lock`` and ``make lossflag`` release 1.2's in ``build/marfa_cpr_lossflag``, each with the same files. The partition's views and GDS are the same for all three releases (``make partition-unchanged``), and release 1.2's cells stand where release 1.1 placed them. Each level's views can also be built alone. The list below names release 1.0's files; those of releases 1.1 and 1.2 have the same names under their own folders, and the targets ``lock`` and ``lossflag`` build them all.
 
 =========  ======================================  ===================================  ======================================================================
 view       file                                    make target                          content
@@ -145,7 +145,7 @@ Timing inside each partition rests on the SRAM's typical-only view, derated by 1
 Spare cells
 ===========
 
-Release 1.1 holds 17 groups of spare cells for a later change in metal only, about one every 50 um along the middle of the spine and of the north and south bands. Each group has two each of ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``BUFx2`` and ``SDFHx1``, one ``ICGx1`` and a ``TIELOx1`` that ties every input low. Their outputs are open, they are named ``spare_<group>_<cell>_<k>``, and they are not on any scan chain.
+Release 1.1 holds 17 groups of spare cells for a later change in metal only, about one every 50 um along the middle of the spine and of the north and south bands. Each group has two each of ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``BUFx2`` and ``SDFHx1``, one ``ICGx1`` and a ``TIELOx1`` that ties every input low. Their outputs are open, they are named ``spare_<group>_<cell>_<k>``, and they are not on any scan chain. Release 1.2 uses 19 of them in groups 4, 9, 10 and 11 (``runs/eco_lossflag.rst``). Its two spare flops are on chains 4 and 5, and 185 spare cells are left, among them 32 flops and all 17 clock gates.
 
 Power
 =====

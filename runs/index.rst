@@ -32,4 +32,8 @@ clock skew, final layouts       both       flat                                 
 ECO lock, edit and repair       top        final      +2.4      0         +7.4        3         0    2,551       eco_lock.rst
 ECO lock, sign-off              top        sign-off   +11.1     0         +7.3        3         0    2,551       eco_lock.rst
 release 1.1, make signoff       both       sign-off   +11.1     0         +7.3        3         0    2,551       release_1.1.rst
+metal change, leaf of F0 flops  top        final      -0.2      -0.2      +7.4                  0    2,551       eco_lossflag.rst
+metal change, one route round   top        sign-off   +8.3      0         +7.3                  4    2,551       eco_lossflag.rst
+metal change, checked rounds    top        final      +2.4      0         +7.4                  0    2,551       eco_lossflag.rst
+metal change, sign-off          top        sign-off   +11.2     0         +7.3                  0    2,551       eco_lossflag.rst
 ==============================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================

@@ -58,3 +58,23 @@ marfa_cpr_lock,setup_slack_ns,0.01111
 marfa_cpr_lock,synth_cells,8045
 marfa_cpr_lock,timed_endpoints,17636
 marfa_cpr_lock,wire_length_um,769391
+marfa_cpr_lossflag,bench_idle_end_ns,603.752
+marfa_cpr_lossflag,bench_idle_start_ns,190.082
+marfa_cpr_lossflag,bench_latency_cycles,21
+marfa_cpr_lossflag,bench_load_end_ns,1714.5
+marfa_cpr_lossflag,bench_load_start_ns,190.082
+marfa_cpr_lossflag,bench_min_subcarrier_gbaud,4.251
+marfa_cpr_lossflag,bench_port_gbaud,34.006
+marfa_cpr_lossflag,cell_area_um2,2550.61
+marfa_cpr_lossflag,core_area_um2,89398.4
+marfa_cpr_lossflag,die_area_um2,90857.5
+marfa_cpr_lossflag,excepted_endpoints,1396
+marfa_cpr_lossflag,exceptions,8
+marfa_cpr_lossflag,hold_slack_ns,0.007292
+marfa_cpr_lossflag,max_delays_ns,0.941
+marfa_cpr_lossflag,period_ns,0.941
+marfa_cpr_lossflag,power_mw,151.816
+marfa_cpr_lossflag,setup_slack_ns,0.011152
+marfa_cpr_lossflag,synth_cells,8097
+marfa_cpr_lossflag,timed_endpoints,17644
+marfa_cpr_lossflag,wire_length_um,770220
