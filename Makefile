@@ -650,7 +650,7 @@ picture-loss: $(LOSS_DIR)/final.stamp
 	python3 scripts/change_picture.py $(LOSS_DIR)/final.def $(LOSS_DIR)/spares_used.txt $(LOSS_DIR)/change_core.png \
 	  --nets $(LOSS_DIR)/changed_nets.txt --block-size $(PART_SIZE) --width 400 --area 70 226 115 262
 
-lossflag: $(LOSS_DIR)/gds.stamp $(LOSS_DIR)/views.stamp picture-loss
+lossflag: $(LOSS_DIR)/synth.stamp $(LOSS_DIR)/gds.stamp $(LOSS_DIR)/views.stamp picture-loss
 	@cat $(LOSS_DIR)/edit.summary.txt $(LOSS_DIR)/final.timing.txt
 
 # EARLY SIGN-OFF
