@@ -36,4 +36,5 @@ metal change, leaf of F0 flops  top        final      -0.2      -0.2      +7.4  
 metal change, one route round   top        sign-off   +8.3      0         +7.3                  4    2,551       eco_lossflag.rst
 metal change, checked rounds    top        final      +2.4      0         +7.4                  0    2,551       eco_lossflag.rst
 metal change, sign-off          top        sign-off   +11.2     0         +7.3                  0    2,551       eco_lossflag.rst
+release 1.2, make signoff       both       sign-off   +11.2     0         +7.3                  0    2,551       release_1.2.rst
 ==============================  =========  =========  ========  ========  ==========  ========  ===  ==========  =========================
