@@ -184,6 +184,59 @@ A partition that lags the spine spends the margin of the words going in, and one
 
 In the release 1.0 layouts the spine's units are 3.5 to 12.6 ps earlier than the earliest partition at FF, just outside the spread. The words going in cover that, since the latest partition lags ``u_config_receiver`` by 25.9 ps against at least 58.3 ps of margin. At SS the estimator is 7.8 ps later than the latest partition, where the words coming out have at least 48 ps. The check does not judge the spine's own offset, which flat timing covers. The layouts give 14.8 ps between partitions at SS and 13.3 ps at FF (``runs/clock_skew.rst``).
 
+Insertion window of a new partition
+-----------------------------------
+
+Release 1.3 places a new ``cpr_subcarrier`` in all eight places of release 1.2's top, which does not change. The top's clock tree ends at each partition's clock pin, so the new partition can only move the arrival of its own registers behind that pin. If their mean arrival from the pin is later than release 1.0's partition by some amount, every port path shifts by that amount against the top: the inputs gain it in setup and lose it in hold, and the outputs lose it in setup and gain it in hold. An earlier mean does the reverse.
+
+The partition budgets count from the partition's mean arrival, so flat timing's budget slack (the budget less the outside delay on the late side, the outside delay less the minimum on the early side) is what the top leaves a partition that meets its budgets alone. A shift of the mean moves that slack one for one, and the window is where no group's budget slack falls below zero in any placement:
+
+* later: the inputs' early budget slack and the outputs' late budget slack must each cover the shift
+* earlier: the inputs' late budget slack and the outputs' early budget slack must each cover the shift
+
+None of the partition's own slack is counted, because the respin trades it for power down to +10 ps of setup at SS and +5 ps of hold at FF.
+
+Release 1.1 rebuilt the spine units that drive the frequency, configuration and reset ports and capture the phasor and status words, and its repair touched other top wires, so the window is taken from release 1.2's layouts. The smallest budget slack of each group over the eight placements and both modes is below, in ps, with the placement that gives it. Only the late side of the scan and reset groups differs between the modes, by 4 ps at most, and the smaller figure is given.
+
+=================  =========  ==============  ==============  ==============  ==============
+group              direction  late, SS        early, SS       late, FF        early, FF
+=================  =========  ==============  ==============  ==============  ==============
+symbols in valid   in         64.2 (u_sc3)    112.8 (u_sc4)   254.5 (u_sc3)   32.8 (u_sc4)
+symbols in data    in         41.1 (u_sc3)    90.3 (u_sc4)    286.7 (u_sc3)   24.1 (u_sc4)
+frequency          in         108.1 (u_sc4)   136.3 (u_sc2)   312.5 (u_sc4)   59.8 (u_sc2)
+configuration      in         145.6 (u_sc3)   124.2 (u_sc5)   326.1 (u_sc3)   39.2 (u_sc5)
+reset              in         124.1 (u_sc4)   142.3 (u_sc1)   264.0 (u_sc4)   67.6 (u_sc1)
+scan in            in         89.8 (u_sc7)    36.8 (u_sc4)    211.5 (u_sc3)   8.3 (u_sc4)
+symbols out valid  out        46.4 (u_sc4)    112.9 (u_sc3)   369.0 (u_sc0)   66.4 (u_sc3)
+symbols out data   out        52.4 (u_sc0)    72.2 (u_sc3)    319.9 (u_sc4)   42.3 (u_sc3)
+phasor             out        83.0 (u_sc0)    37.7 (u_sc5)    271.2 (u_sc0)   39.0 (u_sc5)
+status             out        120.2 (u_sc1)   30.5 (u_sc7)    171.7 (u_sc4)   45.0 (u_sc3)
+scan out           out        140.1 (u_sc4)   170.3 (u_sc2)   286.2 (u_sc4)   93.3 (u_sc2)
+=================  =========  ==============  ==============  ==============  ==============
+
+The phasor's late slack at SS is the same in ``u_sc4``. The figures come from ``make flat-timing`` and ``make clock-skew`` with ``CHECK_TOP_DIR=build/marfa_cpr_lossflag``, the own checks of the release 1.2 record (section "Own checks on the 1.2 layouts"). Flat timing was run again on the released files, because its tables were older than the top's final files, and gave the same tables.
+
+The rebuilt units lost up to 100 ps of late slack (the phasor at SS, from 183.8 to 83.0 ps), but none of them binds. What binds at FF is new. The scan input of ``u_sc4`` kept 26.6 ps of early slack on release 1.0's layouts and keeps 8.3 ps on release 1.2's, because release 1.1's repair put a slew buffer (``load_slew12724``) on its wire from ``scan_in[44]``, and the reference register of the top's input budgets stayed where it was. The window at each corner is the smallest slack on each side:
+
+======  ==========================================  ==========================================
+corner  later by at most                            earlier by at most
+======  ==========================================  ==========================================
+SS      36.8 ps (scan in, ``u_sc4``, early side)    30.5 ps (status, ``u_sc7``, early side)
+FF      8.3 ps (scan in, ``u_sc4``, early side)     39.0 ps (phasor, ``u_sc5``, early side)
+======  ==========================================  ==========================================
+
+Every limit is a hold limit. Setup would bind only past 41.1 ps (symbol data of ``u_sc3``, earlier at SS) and 46.4 ps (symbol output valid of ``u_sc4``, later at SS).
+
+Release 1.0's partition, as the 1.2 top drives its clock pin, has its mean register arrival 213.0 ps behind the pin at SS and 121.4 ps at FF, the same in all eight placements within 0.1 ps. Sign-off gives 235.3 and 132.5 ps (``clock_arrival``), because it counts from the partition's clock port behind the ``BUFx4`` driving cell of its own constraints, which adds about 22 and 11 ps. A shift reads the same either way. The new partition's mean from the pin must therefore stay within 182.5 to 249.8 ps at SS and 82.4 to 129.7 ps at FF.
+
+The spread of release 1.0's partition, latest less earliest register from the pin, is 34.3 ps at SS and 30.8 ps at FF. A wider spread puts the extreme registers further from the mean, and we count the whole widening on both sides, since all of it may fall on the port registers of the group that binds. The shift plus the widening must stay within the later limit, and the widening less the shift within the earlier limit. At zero shift the spread may grow to 64.8 ps at SS and 39.1 ps at FF. This is pessimistic, since a port register that moves away from the mean is also seen by the partition's own timing against the same budgets, but it keeps the window independent of where the new tree puts the port registers.
+
+The plan's first estimate, a mean within 10 ps of release 1.0's and no wider spread, fits at SS on both sides and at FF on the early side. It does not fit a later mean at FF, where the scan inputs of ``u_sc4`` allow 8.3 ps in both modes (the next group, symbol data of ``u_sc4``, allows 24.1 ps). Fewer buffer levels in the partition's tree move the mean earlier, which the window allows by 30.5 ps at SS and 39.0 ps at FF. If the new tree falls outside at FF, it must be changed in the partition, since the top and the budgets stay as they are.
+
+``make clock-skew`` reports each partition's mean from its clock pin, its shift and its widening against these figures, and prints a PASS or FAIL line for the window at each corner (``SKEW_INSERTION_PS``, ``SKEW_SPREAD_PS``, ``SKEW_LATER_PS`` and ``SKEW_EARLIER_PS`` in the Makefile). On the 1.2 layouts every shift is within 0.1 ps. ``make clock-skew-window-bad`` must fail at both corners while the skew between partitions still passes, on the partition's parasitics with the net from its clock pin ten times as long (48.8 ps later at SS, 15.4 ps at FF) and with one clock leaf of 49 registers ten times as long (spread 88.0 ps at SS, 85.6 ps at FF).
+
+The window starts at the clock pin. A heavier clock input would also slow the top's row buffer and move the pin itself, which the check shows as the arrival at the pins but does not bound. Flat timing on the 1.3 layouts covers it.
+
 Partition port budgets
 ======================
 

@@ -3,6 +3,14 @@ source flow/partition/settings.tcl
 set corner $::env(SKEW_CORNER)
 set out_dir $::env(SKEW_DIR)
 set limit $::env(SKEW_LIMIT_PS)
+foreach {name variable} {reference SKEW_INSERTION_PS reference_spread SKEW_SPREAD_PS later SKEW_LATER_PS \
+    earlier SKEW_EARLIER_PS} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    puts "FAIL clock skew $corner: no figure in $variable"
+    exit 1
+  }
+  set $name $::env($variable)
+}
 set instances {u_sc0 u_sc1 u_sc2 u_sc3 u_sc4 u_sc5 u_sc6 u_sc7}
 file mkdir $out_dir
 
@@ -147,6 +155,30 @@ if {[llength $counts] > 1} {
   fail "the partitions hold different numbers of registers ([join $counts {, }])"
 }
 
+# INSERTION WINDOW
+# A partition whose registers are clocked later than release 1.0's gives its inputs less
+# hold and its outputs less setup against the frozen top, and an earlier one the reverse.
+# Any widening of the spread is counted on both sides, since all of it may fall on the
+# port registers of the group that binds.
+set window {}
+set latest {}
+set earliest {}
+foreach instance $instances {
+  set row [dict get $partitions $instance]
+  set shift [expr {[dict get $row mean] - [dict get $row pin] - $reference}]
+  set wider [expr {max(0.0, [dict get $row spread] - $reference_spread)}]
+  set late [expr {$shift + $wider}]
+  set early [expr {$wider - $shift}]
+  dict set window $instance [dict create inside [expr {$reference + $shift}] shift $shift wider $wider \
+    late $late early $early]
+  if {$latest eq "" || $late > [lindex $latest 1]} {
+    set latest [list $instance $late]
+  }
+  if {$earliest eq "" || $early > [lindex $earliest 1]} {
+    set earliest [list $instance $early]
+  }
+}
+
 lassign [skew $partitions mean] register_skew register_early register_late
 lassign [skew $partitions pin] pin_skew pin_early pin_late
 
@@ -173,6 +205,18 @@ puts $table [format "skew between partitions, mean at the registers: %.1f ps (%s
 puts $table [format "skew between partitions, clock pin: %.1f ps (%s early, %s late)" $pin_skew $pin_early $pin_late]
 puts $table [format "limit: %.1f ps" $limit]
 puts $table ""
+puts $table [format "insertion window: release 1.0's partition %.1f ps from the clock pin to the mean, spread %.1f ps" \
+  $reference $reference_spread]
+puts $table [format "registers at most %.1f ps later and %.1f ps earlier, a wider spread counted on both sides" \
+  $later $earlier]
+puts $table [format "%-9s %8s %8s %8s %8s %8s %8s" instance inside shift spread wider later earlier]
+dict for {instance row} $window {
+  dict with row {
+    puts $table [format "%-9s %8.1f %+8.1f %8.1f %8.1f %+8.1f %+8.1f" $instance $inside $shift \
+      [dict get $partitions $instance spread] $wider $late $early]
+  }
+}
+puts $table ""
 puts $table "port registers and the spine's units (the spine's on core_clk, the slave on hclk)"
 puts $table [format "%-18s %9s %8s %8s %8s %8s %9s" group registers min max mean spread "from mean"]
 set tops {}
@@ -190,10 +234,30 @@ set summary [format "partitions %.1f ps on the mean at their registers (%s to %s
   $register_skew $register_early $register_late $pin_skew $limit]
 append summary [format "; spread input bank %.1f ps, output bank %.1f ps, AHB slave %.1f ps" \
   [dict get $tops input_bank spread] [dict get $tops output_bank spread] [dict get $tops u_ahb_slave spread]]
+set status 0
 if {$register_skew > $limit || $pin_skew > $limit} {
-  fail "$summary; over the limit"
+  puts "FAIL clock skew $corner: $summary; over the limit"
+  set status 1
+} else {
+  puts "PASS clock skew $corner: $summary"
 }
-puts "PASS clock skew $corner: $summary"
+
+lassign $latest late_instance late
+lassign $earliest early_instance early
+set spreads [lmap {instance row} $partitions { dict get $row spread }]
+set summary [format "mean %.1f to %.1f ps from the clock pin against %.1f ps, spread up to %.1f ps against %.1f ps" \
+  [tcl::mathfunc::min {*}[lmap {instance row} $window { dict get $row inside }]] \
+  [tcl::mathfunc::max {*}[lmap {instance row} $window { dict get $row inside }]] $reference \
+  [tcl::mathfunc::max {*}$spreads] $reference_spread]
+append summary [format "; later by %+.1f ps (%s, limit %.1f ps), earlier by %+.1f ps (%s, limit %.1f ps)" \
+  $late $late_instance $later $early $early_instance $earlier]
+if {$late > $later || $early > $earlier} {
+  puts "FAIL insertion window $corner: $summary; outside the window"
+  set status 1
+} else {
+  puts "PASS insertion window $corner: $summary"
+}
+exit $status
 
 } message]} {
   fail "stopped: $message"

@@ -1,6 +1,7 @@
-"""Digests of release 1.1's top, to show that a metal-only change left its base layers as
-they were: the placement from the DEF, the netlist as it is, and the GDS without the
-routing of the top cell."""
+"""Digests of a released top, to show that a later change left it as it was: the placement
+from the DEF, the netlist as it is, and the GDS either without the routing of the top cell
+(release 1.1's top under a metal-only change) or without one partition's own cell (release
+1.2's top under a new partition)."""
 import argparse
 import hashlib
 import struct
@@ -195,17 +196,61 @@ def base_layer_digest(path):
     return digest.hexdigest()
 
 
+# GDS WITHOUT A PARTITION
+# Every structure that the top cell reaches without passing through the partition's cell,
+# each with all of its elements, and the dates zeroed. The top cell keeps its routing and its
+# references to the partition, so the partition's name and every placement of it count.
+# A structure that the partition shares with the rest, such as a cell or a via of the kit,
+# stays in. What only the partition reaches is left out, since a new partition brings its
+# own.
+def without_cell_digest(path, cell):
+    header, structures = read_structures(path)
+    referenced = {reference for elements in structures.values() for _, _, reference in elements if reference}
+    tops = [name for name in structures if name not in referenced]
+    if len(tops) != 1:
+        raise ValueError(f"{path}: {len(tops)} top structures")
+    top = tops[0]
+    if cell not in structures:
+        raise ValueError(f"{path}: no structure {cell.decode()}")
+    placements = sum(1 for _, _, reference in structures[top] if reference == cell)
+    if not placements:
+        raise ValueError(f"{path}: the top {top.decode()} does not place {cell.decode()}")
+
+    reached = set()
+    queue = [top]
+    while queue:
+        name = queue.pop()
+        if name in reached or name == cell or name not in structures:
+            continue
+        reached.add(name)
+        queue.extend(reference for _, _, reference in structures[name] if reference)
+
+    digest = hashlib.sha256()
+    for record in header:
+        digest.update(record)
+    for name in sorted(reached):
+        digest.update(b"STRUCTURE " + name + b"\n")
+        for element in sorted(element for element, _, _ in structures[name]):
+            digest.update(element)
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("files", nargs="+", help="the DEF (*.def), the GDS (*.gds) and the netlist")
     parser.add_argument("--write", help="write the digests to this file")
     parser.add_argument("--against", help="compare with the digests in this file")
+    parser.add_argument("--without-cell", help="hash the whole GDS but this partition's own cell")
+    parser.add_argument("--release", default="1.1", help="release of the record, for the verdict")
     args = parser.parse_args()
+    gds_part = f"GDS without {args.without_cell}" if args.without_cell else "GDS base layers"
     lines = []
     try:
         for path in args.files:
             if path.endswith(".def"):
                 digest = placement_digest(path)
+            elif path.endswith(".gds") and args.without_cell:
+                digest = without_cell_digest(path, args.without_cell.encode())
             elif path.endswith(".gds"):
                 digest = base_layer_digest(path)
             else:
@@ -225,8 +270,8 @@ def main():
         differing = sorted(set(recorded) ^ set(lines))
         if differing:
             names = sorted({line.split()[1] for line in differing})
-            sys.exit(f"FAIL top placement, netlist or GDS base layers differ from the record: {' '.join(names)}")
-        print("PASS top placement, netlist and GDS base layers equal the record of release 1.1")
+            sys.exit(f"FAIL top placement, netlist or {gds_part} differ from the record: {' '.join(names)}")
+        print(f"PASS top placement, netlist and {gds_part} equal the record of release {args.release}")
 
 
 if __name__ == "__main__":
