@@ -67,11 +67,12 @@ synth: $(PART_DIR)/synth.stamp
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a log and
 # its worst slack beside it. $(1) build folder, $(2) script folder, $(3) stage, $(4) the
-# stage before, $(5) other inputs.
+# stage before, $(5) other inputs. BUILD_ENV.FOLDER holds settings of the environment that
+# a build folder's stages take, such as a release variant.
 define layout_stage
 $(1)/$(3).stamp: $(1)/$(4).stamp $(2)/$(3).tcl $(5) FORCE
 	$$(call run_stage,$$(filter-out FORCE,$$^),$(1)/$(3).odb,\
-	  BUILD_DIR=$(1) $$(call PNR,$(2)/$(3).tcl,$(1)/$(3).log) > /dev/null && \
+	  $$(BUILD_ENV.$(1)) BUILD_DIR=$(1) $$(call PNR,$(2)/$(3).tcl,$(1)/$(3).log) > /dev/null && \
 	  ! grep -E '$$(PNR_SDC_FAULTS)' $(1)/$(3).log && \
 	  grep -E '^(worst slack|tns)' $(1)/$(3).log | tee $(1)/$(3).timing.txt)
 endef
@@ -120,7 +121,7 @@ define views_stage
 $(1)/views.stamp: $(1)/final.stamp $(2)/views.tcl $(4) FORCE
 	$$(call run_stage,$$(filter-out FORCE,$$^),$(1)/views/$(3).lef,\
 	  for corner in slow typical fast; do \
-	    VIEW_CORNER=$$$$corner BUILD_DIR=$(1) \
+	    VIEW_CORNER=$$$$corner $$(BUILD_ENV.$(1)) BUILD_DIR=$(1) \
 	      $$(call PNR,$(2)/views.tcl,$(1)/views_$$$$corner.log) > /dev/null && \
 	    ! grep -E '$$(PNR_SDC_FAULTS)' $(1)/views_$$$$corner.log || exit 1; \
 	  done)
@@ -255,12 +256,15 @@ $(eval $(call layout_stage,$(TOP_DIR),flow/top,repair,place_detail,$(TOP_FLOW_IN
 # CHECKED TOP BUILD
 # The own checks read the top in CHECK_TOP_DIR, simulate it with the RTL packages, bench,
 # tests and cases under CHECK_SOURCES (the checkout when empty) and take its clocks from
-# CHECK_DESIGN. This file builds only the top in TOP_DIR. Any other build, such as the
+# CHECK_DESIGN. Another partition build is read from CHECK_PART_DIR with its description in
+# CHECK_PART_DESIGN. This file builds only the top in TOP_DIR. Any other build, such as the
 # ECO's, is read as it stands: its checks take its final database, netlist and views, fail
 # where one is missing, and write under a folder of their own.
 CHECK_TOP_DIR := $(TOP_DIR)
 CHECK_SOURCES :=
 CHECK_DESIGN := design.json
+CHECK_PART_DIR := $(PART_DIR)
+CHECK_PART_DESIGN := designs/$(PARTITION).json
 sources = $(addprefix $(if $(CHECK_SOURCES),$(patsubst %/,%,$(CHECK_SOURCES))/),$(1))
 ifeq ($(CHECK_TOP_DIR),$(TOP_DIR))
 CHECK_DIR := build/checks
@@ -540,6 +544,50 @@ lock-unchanged-bad:
 	fi; \
 	exit $$status
 
+# RELEASE 1.3: RELEASE 1.2'S TOP STAYS AS IT IS
+# Release 1.3 places a new partition under release 1.2's top, so the top's placement
+# without dates, its netlist and its GDS without the partition's own cell must stay as
+# recorded in runs/lossflag_release_1.2.sha256 (loss-digest, from the top that release
+# 1.2's sources build). The GDS digest keeps the top's routing and its eight references
+# to the partition, by name and placement. loss-unchanged compares.
+LOSS_BASE := $(LOSS_DIR)/final.def $(LOSS_DIR)/final.v $(LOSS_DIR)/final.gds
+LOSS_DIGEST := runs/lossflag_release_1.2.sha256
+LOSS_DIGEST_FLAGS := --without-cell $(PARTITION) --release 1.2
+.PHONY: loss-digest loss-unchanged loss-unchanged-bad
+loss-digest: $(LOSS_DIR)/gds.stamp
+	python3 scripts/top_digest.py $(LOSS_BASE) $(LOSS_DIGEST_FLAGS) --write $(LOSS_DIGEST)
+
+loss-unchanged:
+	@python3 scripts/top_digest.py $(LOSS_BASE) $(LOSS_DIGEST_FLAGS) --against $(LOSS_DIGEST)
+
+# Copies with a spare cell moved by one site in the DEF, a scan flop moved by one site, one
+# gate shape of a cell changed, one more M4 wire, two more vias, and one reference to the
+# partition moved by one site must fail: the top keeps its metal too. A copy whose
+# partition has one shape more, and a structure that only the partition reaches, must
+# pass, since that is what a new partition changes.
+LOSS_BAD_DIR := build/checks/loss_digest_bad
+loss-unchanged-bad:
+	@mkdir -p $(LOSS_BAD_DIR)
+	@python3 tests/cases/lock_digest_cases.py $(LOSS_DIR)/final.def $(LOSS_DIR)/final.gds $(LOSS_BAD_DIR) \
+	  > $(LOSS_BAD_DIR)/cases.log
+	@python3 tests/partition_digest_cases.py $(LOSS_DIR)/final.gds $(PARTITION) $(LOSS_BAD_DIR) >> $(LOSS_BAD_DIR)/cases.log
+	@status=0; \
+	for case in moved_cell.def:fail moved_instance.gds:fail changed_cell.gds:fail metal_wire.gds:fail \
+	    metal_vias.gds:fail moved_partition.gds:fail new_partition.gds:pass; do \
+	  copy=$${case%:*}; expected=$${case#*:}; \
+	  original=$(LOSS_DIR)/final.$${copy#*.}; \
+	  sed "s#$$original#$(LOSS_BAD_DIR)/$$copy#" $(LOSS_DIGEST) > $(LOSS_BAD_DIR)/$${copy%.*}.sha256; \
+	  if python3 scripts/top_digest.py $$(echo $(LOSS_BASE) | sed "s#$$original#$(LOSS_BAD_DIR)/$$copy#") \
+	      $(LOSS_DIGEST_FLAGS) --against $(LOSS_BAD_DIR)/$${copy%.*}.sha256 > $(LOSS_BAD_DIR)/$${copy%.*}.log 2>&1; then \
+	    verdict=pass; else verdict=fail; fi; \
+	  if [ $$verdict = $$expected ]; then \
+	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOSS_BAD_DIR)/cases.log), as it must"; \
+	  else \
+	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOSS_BAD_DIR)/cases.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 .PHONY: lock lock-source picture-lock
 # The routed top, and the change: added cells red, spare cells blue, the units' regions
 # green, over the whole top and over the middle of the spine
@@ -653,6 +701,245 @@ picture-loss: $(LOSS_DIR)/final.stamp
 lossflag: $(LOSS_DIR)/synth.stamp $(LOSS_DIR)/gds.stamp $(LOSS_DIR)/views.stamp picture-loss
 	@cat $(LOSS_DIR)/edit.summary.txt $(LOSS_DIR)/final.timing.txt
 
+# RELEASE 1.3: LOWER-POWER PARTITION
+# The partition is built again from release 1.2's patched copy with eco/lowpower.patch on
+# top, and with the settings of flow/partition/lowpower.tcl over its own. Release 1.2's top
+# stays as it is: its database, netlist and routes are copied once the digest check has
+# compared them with the record, and only its GDS and views take the new partition.
+LP_SRC := build/eco13/src
+LP_PATCH := eco/lowpower.patch
+LP_DESIGN := build/eco13/design.json
+LP_PART_DESIGN := build/eco13/$(PARTITION).json
+LP_PART := $(PARTITION)_lowpower
+LP_PART_DIR := build/$(LP_PART)
+LP_TOP := $(TOP)_lowpower
+LP_TOP_DIR := build/$(LP_TOP)
+LP_SETTINGS := flow/partition/lowpower.tcl
+LP_FLOW_INPUTS := $(LP_SETTINGS) $(PART_FLOW_INPUTS)
+BUILD_ENV.$(LP_PART_DIR) := PART_VARIANT=lowpower
+lp_part_files = $$(python3 -c 'import json, sys; print(" ".join("$(LP_SRC)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(LP_SRC)/designs/$(PARTITION).json)
+lp_setting = $(shell printf 'source %s\nputs [join $$%s]\n' $(PART_SETTINGS) $(1) | PART_VARIANT=lowpower BUILD_DIR=$(LP_PART_DIR) tclsh)
+
+# The patched copy and the design descriptions of the top and the partition, with paths
+# from the project's root. Only the partition's RTL goes into its hash.
+$(LP_SRC)/patch.stamp: $(LOSS_SRC)/patch.stamp $(LP_PATCH) scripts/relocate_design.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LP_SRC)/rtl.hash,\
+	  rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r $(addprefix $(LOSS_SRC)/,$(LOCK_COPIED)) $(LP_SRC)/ && \
+	  patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(LP_PATCH) && \
+	  python3 scripts/relocate_design.py $(LP_SRC)/design.json $(LP_SRC) $(LP_DESIGN) && \
+	  python3 scripts/relocate_design.py $(LP_SRC)/designs/$(PARTITION).json $(LP_SRC) $(LP_PART_DESIGN) && \
+	  cat $(lp_part_files) | sha256sum > $(LP_SRC)/rtl.hash)
+
+lp-source: $(LP_SRC)/patch.stamp
+
+$(LP_SRC)/rtl.hash: $(LP_SRC)/patch.stamp
+
+# SRAM view and synthesis, as release 1.0's partition
+$(LP_PART_DIR)/sram_lib.stamp: scripts/strip_liberty_power.py $(SRAM_LIB) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LP_PART_DIR)/fakeregfile_64x64.lib,\
+	  python3 scripts/strip_liberty_power.py $(SRAM_LIB) $(LP_PART_DIR)/fakeregfile_64x64.lib)
+
+$(LP_PART_DIR)/synth.stamp: $(LP_PART_DIR)/sram_lib.stamp $(LP_SRC)/rtl.hash $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+                            $(LP_FLOW_INPUTS) FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LP_PART_DIR)/synth.v,\
+	  rm -rf $(LP_PART_DIR)/stages && \
+	  SYNTH_TOP=$(PARTITION) SYNTH_OUT=$(LP_PART_DIR) SYNTH_RTL="$(lp_part_files)" \
+	  SYNTH_LIBS="$(call lp_setting,slow_libs)" SYNTH_SDC=constraints/$(PARTITION).func.sdc \
+	  SYNTH_DONT_USE="$(call lp_setting,dont_use_cells)" SYNTH_BLACKBOX=fakeregfile_64x64 SYNTH_KEEP="$(SYNC_MODULES)" \
+	  $(SYNTH) > $(LP_PART_DIR)/synth.log 2>&1 && \
+	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(LP_PART_DIR)/synth.log && \
+	  python3 scripts/cell_report.py $(LP_PART_DIR)/synth.v | tee $(LP_PART_DIR)/synth.summary.txt)
+
+# Layout stages, release 1.0's scripts with the variant's settings. After the ECO round,
+# cells with slack move to lower-power flavours and sizes before the fill.
+LP_ROUTE_STAGES := cts cts_repair hold route_global route_detail eco power_recover final
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,floorplan,synth,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,pdn,floorplan,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,scan_swap,pdn,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,place_global,scan_swap,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,scan_stitch,place_global,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,place_detail,scan_stitch,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,repair,place_detail,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,cts,repair,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,cts_repair,cts,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,hold,cts_repair,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,route_global,hold,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,route_detail,route_global,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,eco,route_detail,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,power_recover,eco,$(LP_FLOW_INPUTS)))
+$(eval $(call layout_stage,$(LP_PART_DIR),flow/partition,final,power_recover,$(LP_FLOW_INPUTS)))
+
+$(LP_PART_DIR)/gds.stamp: $(LP_PART_DIR)/final.stamp flow/partition/gds.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LP_PART_DIR)/final.gds,\
+	  python3 flow/partition/gds.py $(LP_PART_DIR)/final.def $(LP_PART_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    'fakeregfile_*' $(PART_LEFS) -- $(PART_CELL_GDS) > $(LP_PART_DIR)/gds.log 2>&1)
+
+$(eval $(call views_stage,$(LP_PART_DIR),flow/partition,$(PARTITION),$(LP_FLOW_INPUTS)))
+
+.PHONY: lp-source lowpower-partition lowpower-place picture-lowpower check-floorplan-lowpower
+lowpower-place: $(LP_PART_DIR)/repair.stamp check-floorplan-lowpower
+	@for stage in $(PART_STAGES); do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(LP_PART_DIR)/$$stage.timing.txt)"; \
+	done | tee $(LP_PART_DIR)/timing_by_stage.txt
+
+lowpower-partition: lowpower-place $(LP_PART_DIR)/gds.stamp $(LP_PART_DIR)/views.stamp picture-lowpower
+	@for stage in $(PART_STAGES) $(LP_ROUTE_STAGES); do \
+	  printf '%-14s %s\n' $$stage "$$(tr '\n' ' ' < $(LP_PART_DIR)/$$stage.timing.txt)"; \
+	done | tee $(LP_PART_DIR)/timing_by_stage.txt
+
+check-floorplan-lowpower: $(LP_PART_DIR)/repair.stamp
+	$(BUILD_ENV.$(LP_PART_DIR)) BUILD_DIR=$(LP_PART_DIR) \
+	  $(call PNR,scripts/check_floorplan.tcl,$(LP_PART_DIR)/check_floorplan.log) | grep -E '^(PASS|FAIL|all)'
+
+picture-lowpower: $(LP_PART_DIR)/final.stamp
+	BUILD_DIR=$(LP_PART_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/partition/picture_routed.tcl \
+	  > $(LP_PART_DIR)/picture_routed.log 2>&1
+
+# ABSTRACT
+# The new partition's LEF must equal release 1.0's, whose digest the partition's record holds.
+# The bad input moves one pin shape by a grid step and must fail.
+LP_LEF := $(LP_PART_DIR)/views/$(PARTITION).lef
+lp_abstract = grep ' $(PART_DIR)/views/$(PARTITION).lef$$' $(PART_DIGEST) | sed 's\#$(PART_DIR)/views/$(PARTITION).lef\#$(1)\#' \
+  > $(2) && [ -s $(2) ] && python3 scripts/partition_digest.py $(1) --against $(2)
+.PHONY: lowpower-abstract lowpower-abstract-bad
+lowpower-abstract: $(LP_PART_DIR)/views.stamp
+	@mkdir -p build/checks/lowpower
+	@$(call lp_abstract,$(LP_LEF),build/checks/lowpower/abstract.sha256)
+
+lowpower-abstract-bad: $(LP_PART_DIR)/views.stamp
+	@mkdir -p build/checks/lowpower
+	@awk '/^ *RECT/ && !done { $$2 = sprintf("%.3f", $$2 + 0.054); done = 1 } { print }' $(LP_LEF) \
+	  > build/checks/lowpower/$(PARTITION)_moved.lef
+	@! cmp -s $(LP_LEF) build/checks/lowpower/$(PARTITION)_moved.lef
+	@if ( $(call lp_abstract,build/checks/lowpower/$(PARTITION)_moved.lef,build/checks/lowpower/abstract_bad.sha256) ); then \
+	  echo "the abstract check passed a moved pin"; exit 1; fi
+	@echo "the abstract check failed the moved pin, as it must"
+
+# CI FLOW OF RELEASE 1.3
+# The new partition through legalization with its floorplan check, its placed netlist proved
+# equal to its RTL, and the floorplan check failing on a bad floorplan, as release 1.0's
+# partition is checked above
+.PHONY: ci-flow-lowpower equivalence-lowpower check-floorplan-lowpower-bad
+ci-flow-lowpower: $(LP_PART_DIR)/place_detail.stamp
+	$(BUILD_ENV.$(LP_PART_DIR)) BUILD_DIR=$(LP_PART_DIR) CHECK_STAGE=place_detail \
+	  $(call PNR,scripts/check_floorplan.tcl,$(LP_PART_DIR)/check_floorplan_ci.log) | grep -E '^(PASS|FAIL|all)'
+
+LP_EQ_DIR = $(realpath $(LP_PART_DIR))/equivalence
+equivalence-lowpower: $(LP_PART_DIR)/place_detail.stamp
+	rm -rf $(LP_EQ_DIR) && mkdir -p $(LP_EQ_DIR)/ref $(LP_EQ_DIR)/net
+	$(call EQUIV_REFERENCE,$(PARTITION),$(LP_EQ_DIR)/ref/ref.v,$(call lp_setting,slow_libs),$(lp_part_files)) \
+	  > $(LP_EQ_DIR)/ref/ref.log 2>&1
+	python3 scripts/remove_ports.py $(LP_PART_DIR)/place_detail.v scan_out $(LP_EQ_DIR)/net/net.v
+	cp -r $(LP_PART_DIR)/stages $(LP_EQ_DIR)/stages
+	$(call EQUIV_JOB,$(LP_EQ_DIR),$(PARTITION),core_clk,$(PART_LIB_FILES) $(realpath $(LP_PART_DIR))/fakeregfile_64x64.lib)
+	$(call EQUIV,$(LP_EQ_DIR))
+
+check-floorplan-lowpower-bad: $(LP_PART_DIR)/place_detail.stamp
+	@if $(BUILD_ENV.$(LP_PART_DIR)) BUILD_DIR=$(LP_PART_DIR) CHECK_STAGE=place_detail CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	    $(call PNR,scripts/check_floorplan.tcl,$(LP_PART_DIR)/check_floorplan_bad.log) > /dev/null; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(LP_PART_DIR)/check_floorplan_bad.log; echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# RELEASE 1.3: RING HISTORY OF THE WINDOW
+# The window's pair history is a ring of gated entries in release 1.3, which equivalence
+# cannot map onto release 1.0's shift register. The proof runs both windows side by side
+# from an unknown start, and the gating bench judges the ring's entry gates. Each check has
+# a bad case that must fail: a ring that reads one entry ahead, and entry gates tied open.
+RING_DIR := build/ring
+RING_FORMAL_FILES := tests/formal/ring_equiv.sv tests/formal/ring_equiv.sby
+lp_design_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+  $(1)/design.json $(1))
+
+.PHONY: ring-formal ring-formal-bad ring-gating ring-gating-bad
+
+# FORMAL
+# Run folder of one proof: release 1.3's window, release 1.0's under its own name, the
+# packages, the gate wrapper and the gate's simulation model. $(1) folder
+ring_formal_stage = rm -rf $(1) && mkdir -p $(1) && \
+  cp $(LP_SRC)/rtl/cpr_pkg.sv $(LP_SRC)/rtl/cpr_clock_gate.sv $(LP_SRC)/sim/ICGx1_ASAP7_75t_R.v \
+    $(LP_SRC)/rtl/cpr_window_min.sv $(RING_FORMAL_FILES) $(1)/ && \
+  sed 's/^module cpr_window_min$$/module cpr_window_min_shift/' rtl/cpr_window_min.sv > $(1)/cpr_window_min_shift.sv && \
+  grep -q '^module cpr_window_min_shift$$' $(1)/cpr_window_min_shift.sv
+ring_formal_run = (cd $(1) && sby -f ring_equiv.sby > sby.log 2>&1)
+
+# Only an exit code of 0 with the PASS status file and a closed induction counts as proved.
+ring-formal: $(LP_SRC)/patch.stamp
+	@$(call ring_formal_stage,$(RING_DIR)/formal)
+	@if $(call ring_formal_run,$(RING_DIR)/formal) && [ -e $(RING_DIR)/formal/ring_equiv/PASS ] && \
+	    grep -q 'successful proof by k-induction' $(RING_DIR)/formal/sby.log; then \
+	  echo "PASS ring-formal: the ring window equals the shift register window after a reset of 8 edges"; \
+	else \
+	  echo "FAIL ring-formal: $$(grep -m1 -E 'DONE|ERROR' $(RING_DIR)/formal/sby.log)"; exit 1; \
+	fi
+
+# The bad ring takes the oldest pair from the entry after the pointer. It is searched by a
+# bounded check of 40 steps (two a clock edge), past the reset and a turn of the ring, since
+# the induction alone can only end undecided. The run must end in FAIL with a failed
+# assertion of the harness, not in an error or an undecided result.
+RING_BAD_DEPTH := 40
+ring-formal-bad: $(LP_SRC)/patch.stamp
+	@$(call ring_formal_stage,$(RING_DIR)/formal_bad)
+	@sed -i "s/history\[pointer\];/history[pointer + 1'b1];/" $(RING_DIR)/formal_bad/cpr_window_min.sv
+	@grep -q "history\[pointer + 1'b1\];" $(RING_DIR)/formal_bad/cpr_window_min.sv
+	@sed -i -e 's/^mode prove$$/mode bmc\naigsmt z3/' -e 's/^depth .*/depth $(RING_BAD_DEPTH)/' \
+	  -e 's/^smtbmc z3$$/abc bmc3/' $(RING_DIR)/formal_bad/ring_equiv.sby
+	@grep -q '^abc bmc3$$' $(RING_DIR)/formal_bad/ring_equiv.sby
+	@if $(call ring_formal_run,$(RING_DIR)/formal_bad); then \
+	  echo "ring-formal-bad: the proof passed a ring that reads one entry ahead"; exit 1; fi
+	@[ -e $(RING_DIR)/formal_bad/ring_equiv/FAIL ] && grep -q 'DONE (FAIL' $(RING_DIR)/formal_bad/sby.log && \
+	  grep -m1 'failed assertion ring_equiv\..* at ring_equiv\.sv' $(RING_DIR)/formal_bad/sby.log || \
+	  { echo "ring-formal-bad: the proof did not fail on an assertion: $$(grep -m1 -E 'DONE|ERROR' $(RING_DIR)/formal_bad/sby.log)"; exit 1; }
+	@echo "ring-formal-bad: the proof failed on a ring that reads one entry ahead, as it must"
+
+# GATING BENCH
+# Release 1.3's RTL with its gating bench, which also judges the ring's entry gates. $(1)
+# source folder, $(2) log
+ring_gating_run = $(call SIM_RUN,$(call lp_design_files,$(1)) $(1)/tests/gating_tb.sv,gating_tb,+seed=1 +partition_ports) \
+  > $(2) 2>&1
+
+ring-gating: $(LP_SRC)/patch.stamp
+	@mkdir -p $(RING_DIR)
+	@if $(call ring_gating_run,$(LP_SRC),$(RING_DIR)/gating.log) && grep -q '^BENCH PASS' $(RING_DIR)/gating.log; then \
+	  echo "PASS ring-gating: $$(grep -m1 '^gating:' $(RING_DIR)/gating.log)"; \
+	else \
+	  echo "FAIL ring-gating: $$(grep -m1 -E '^(BENCH FAIL|ERROR)' $(RING_DIR)/gating.log)"; exit 1; \
+	fi
+
+# The bad copy ties every entry gate open, and the bench must name an entry gate that
+# passed the clock while its enable was low.
+ring-gating-bad: $(LP_SRC)/patch.stamp
+	@rm -rf $(RING_DIR)/gating_bad && mkdir -p $(RING_DIR)/gating_bad
+	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tests $(LP_SRC)/design.json $(RING_DIR)/gating_bad/
+	@sed -i "s/\.enable     ((pointer == POINTER_BITS'(i)) | rst),/.enable     (1'b1),/" \
+	  $(RING_DIR)/gating_bad/rtl/cpr_window_min.sv
+	@grep -q "\.enable     (1'b1)," $(RING_DIR)/gating_bad/rtl/cpr_window_min.sv
+	@$(call ring_gating_run,$(RING_DIR)/gating_bad,$(RING_DIR)/gating_bad.log) || true
+	@if grep -q '^BENCH PASS' $(RING_DIR)/gating_bad.log; then \
+	  echo "ring-gating-bad: the gating bench passed entry gates tied open"; exit 1; fi
+	@grep -m1 -E '^BENCH FAIL gating: .*g_entry\[[0-7]\]\.u_gate passed the clock' $(RING_DIR)/gating_bad.log
+	@echo "ring-gating-bad: the gating bench failed entry gates tied open, as it must"
+
+# TOP OF RELEASE 1.3
+# Release 1.2's final top, after the digest check, with the new partition in its GDS and views
+LP_TOP_LEFS := $(filter-out $(PART_DIR)/%,$(TOP_LEFS)) $(LP_LEF)
+$(LP_TOP_DIR)/final.stamp: $(LOSS_DIR)/final.stamp FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LP_TOP_DIR)/final.odb,\
+	  $(MAKE) --no-print-directory loss-unchanged && \
+	  cp $(addprefix $(LOSS_DIR)/final.,odb def v sdc) $(LP_TOP_DIR)/)
+
+$(LP_TOP_DIR)/gds.stamp: $(LP_TOP_DIR)/final.stamp $(LP_PART_DIR)/gds.stamp $(LP_PART_DIR)/views.stamp flow/partition/gds.py FORCE
+	$(call run_stage,$(filter-out FORCE,$^),$(LP_TOP_DIR)/final.gds,\
+	  python3 flow/partition/gds.py $(LP_TOP_DIR)/final.def $(LP_TOP_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    'fakeregfile_*' $(LP_TOP_LEFS) -- $(PART_CELL_GDS) $(LP_PART_DIR)/final.gds > $(LP_TOP_DIR)/gds.log 2>&1)
+
+$(eval $(call views_stage,$(LP_TOP_DIR),flow/lowpower,$(TOP),$(LP_PART_DIR)/views.stamp $(TOP_FLOW_INPUTS)))
+
+.PHONY: lowpower
+lowpower: lowpower-partition $(LP_TOP_DIR)/gds.stamp $(LP_TOP_DIR)/views.stamp
+	@cat $(LP_PART_DIR)/final.timing.txt
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of both levels on their placed layouts. Both run, and
 # the target fails if either does.
@@ -676,22 +963,22 @@ clean-top:
 # the partition's views pointed at a folder that does not exist, so that no routed
 # partition is needed.
 .PHONY: early-ci signoff-function model-test own-tests ci
-early-ci: $(TOP_DIR)/synth.stamp $(PART_DIR)/place_detail.stamp
+early-ci: $(LOSS_DIR)/synth.stamp $(LP_PART_DIR)/place_detail.stamp
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/$(PARTITION).toml --early $(PART_DIR)/place_detail.def \
-	  --out build/signoff/ci_$(PARTITION).early > build/signoff/ci_$(PARTITION).early.log 2>&1 || status=1; \
-	echo "$(PARTITION): $$(tail -1 build/signoff/ci_$(PARTITION).early.log)"; \
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v -D views=build/no_views \
-	  --out build/signoff/ci_$(TOP).early > build/signoff/ci_$(TOP).early.log 2>&1 || status=1; \
-	echo "$(TOP): $$(tail -1 build/signoff/ci_$(TOP).early.log)"; \
+	signoff run signoff/$(LP_PART).toml --early $(LP_PART_DIR)/place_detail.def \
+	  --out build/signoff/ci_$(LP_PART).early > build/signoff/ci_$(LP_PART).early.log 2>&1 || status=1; \
+	echo "$(LP_PART): $$(tail -1 build/signoff/ci_$(LP_PART).early.log)"; \
+	signoff run signoff/$(LP_TOP).toml --early $(LOSS_DIR)/synth.v -D views=build/no_views \
+	  --out build/signoff/ci_$(LP_TOP).early > build/signoff/ci_$(LP_TOP).early.log 2>&1 || status=1; \
+	echo "$(LP_TOP): $$(tail -1 build/signoff/ci_$(LP_TOP).early.log)"; \
 	exit $$status
 
-# Each sign-off run gets a folder of its own, since a run empties its folder first. The
-# partition, release 1.0's top and the top of release 1.2 (the patched copy) run side by
-# side. Release 1.1's bench runs in signoff-1.1, as three benches do not fit CI's time.
+# Each sign-off run gets a folder of its own, since a run empties its folder first. The new
+# partition and the top that ships with it run side by side. Release 1.0's and 1.2's benches
+# run in signoff-1.0 and signoff-1.2, release 1.1's in signoff-1.1.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-SIGNOFF_CI_RUNS := "$(PARTITION)" "$(TOP) -D views=build/no_views" "$(LOSS) -D views=build/no_views"
-signoff-function: $(LOSS_SRC)/patch.stamp
+SIGNOFF_CI_RUNS := "$(LP_PART)" "$(LP_TOP) -D views=build/no_views"
+signoff-function: $(LP_SRC)/patch.stamp
 	@mkdir -p build/signoff; pids=""; \
 	for run in $(SIGNOFF_CI_RUNS); do \
 	  set -- $$run; level=$$1; shift; \
@@ -699,19 +986,20 @@ signoff-function: $(LOSS_SRC)/patch.stamp
 	    --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(PARTITION) $(TOP) $(LOSS); do \
+	for level in $(LP_PART) $(LP_TOP); do \
 	  echo "$$level:"; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$level.log; \
 	done; \
 	exit $$status
 
-# The model's tests, of release 1.0 and of both patched copies
+# The model's tests, of release 1.0 and of both patched copies. Release 1.3 keeps release
+# 1.2's model.
 model-test: $(LOSS_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOCK_SRC)/model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOSS_SRC)/model/tests
 
-ci: ci-flow equivalence check-floorplan-bad early-ci signoff-function model-test own-tests four-state-lock \
-  four-state-loss
+ci: ci-flow-lowpower equivalence-lowpower check-floorplan-lowpower-bad early-ci signoff-function model-test own-tests \
+  four-state-lowpower ring-formal ring-formal-bad ring-gating-bad
 
 # OWN TESTS
 # Loop and data-path latency, and no unknown control output after reset, each also run on
@@ -728,13 +1016,16 @@ own-tests:
 	@echo "own tests failed their bad inputs, as they must"
 
 # Release 1.1's RTL, with the patched test, which also sets LOCK_CFG and reads ACTIVE_LOCK,
-# and release 1.2's, whose test starts both new flops unknown
-.PHONY: four-state-lock four-state-loss
+# release 1.2's, whose test starts both new flops unknown, and release 1.3's
+.PHONY: four-state-lock four-state-loss four-state-lowpower
 four-state-lock: $(LOCK_SRC)/patch.stamp
 	$(MAKE) four-state four-state-bad $(LOCK_CHECKS)
 
 four-state-loss: $(LOSS_SRC)/patch.stamp
 	$(MAKE) four-state four-state-bad $(LOSS_CHECKS)
+
+four-state-lowpower: $(LP_SRC)/patch.stamp
+	$(MAKE) four-state four-state-bad $(LP_CHECKS)
 
 # FOUR-STATE SIMULATION
 # No control output is unknown after either reset, on the RTL of CHECK_DESIGN with the test
@@ -765,12 +1056,12 @@ four-state-bad:
 .PHONY: scan-check scan-check-bad idle-ratio idle-ratio-bad slvt-check slvt-check-bad latency-netlist \
         latency-netlist-bad
 CHECK_LEVELS ?= partition top
-level_netlists = $(if $(filter top,$(1)),$(CHECK_TOP_DIR)/final.v $(PART_DIR)/final.v,$(PART_DIR)/final.v)
+level_netlists = $(if $(filter top,$(1)),$(CHECK_TOP_DIR)/final.v $(CHECK_PART_DIR)/final.v,$(CHECK_PART_DIR)/final.v)
 level_top = $(if $(filter top,$(1)),$(TOP),$(PARTITION))
-level_design = $(if $(filter top,$(1)),$(CHECK_DESIGN),designs/$(PARTITION).json)
+level_design = $(if $(filter top,$(1)),$(CHECK_DESIGN),$(CHECK_PART_DESIGN))
 
 # A missing flow product stops a check with a FAIL line instead of rebuilding the layout.
-CHECK_INPUTS := $(PART_DIR)/final.v $(PART_DIR)/final.odb $(PART_DIR)/views/$(PARTITION)_typical.spef \
+CHECK_INPUTS := $(CHECK_PART_DIR)/final.v $(CHECK_PART_DIR)/final.odb $(CHECK_PART_DIR)/views/$(PARTITION)_typical.spef \
   $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.odb $(CHECK_TOP_DIR)/views/$(TOP)_typical.spef
 ifneq ($(CHECK_TOP_DIR),$(TOP_DIR))
 CHECK_INPUTS += $(foreach corner,slow fast,$(CHECK_TOP_DIR)/views/$(TOP)_$(corner).spef)
@@ -808,9 +1099,9 @@ scan-check: $(CHECK_DIR)/cells.v $(foreach level,$(CHECK_LEVELS),$(call level_ne
 	exit $$status
 
 # The partition netlist with the scan input of flop 101 of chain 3 left open
-scan-check-bad: $(CHECK_DIR)/cells.v $(PART_DIR)/final.v
+scan-check-bad: $(CHECK_DIR)/cells.v $(CHECK_PART_DIR)/final.v
 	@mkdir -p $(CHECK_DIR)/scan_cut
-	@python3 scripts/cut_scan_link.py $(PART_DIR)/final.v $(CHECK_DIR)/scan_cut/$(PARTITION).v --top $(PARTITION) \
+	@python3 scripts/cut_scan_link.py $(CHECK_PART_DIR)/final.v $(CHECK_DIR)/scan_cut/$(PARTITION).v --top $(PARTITION) \
 	  --chain 3 --position 100
 	@if ( $(call scan_check,partition-cut,$(CHECK_DIR)/scan_cut/$(PARTITION).v,$(PARTITION),$(call level_design,partition)) ); then \
 	  echo "scan check passed a cut chain"; exit 1; \
@@ -824,7 +1115,7 @@ scan-check-bad: $(CHECK_DIR)/cells.v $(PART_DIR)/final.v
 # its last idle line and the workload from its first input to its last output, and into
 # one file for the top's own cells (dut.vcd) and one for each partition (u_sc<k>.vcd).
 POWER_DIR := $(CHECK_DIR)/power
-POWER_SOURCES := $(call sources,rtl/cpr_pkg.sv) $(CHECK_TOP_DIR)/final.v $(PART_DIR)/final.v $(CHECK_DIR)/cells.v \
+POWER_SOURCES := $(call sources,rtl/cpr_pkg.sv) $(CHECK_TOP_DIR)/final.v $(CHECK_PART_DIR)/final.v $(CHECK_DIR)/cells.v \
   $(SIM_MODELS) $(call sources,tb/marfa_cpr_tb.sv tests/power_trace.sv)
 POWER_SCOPE := power_trace.bench.dut
 POWER_PARTS := u_sc0 u_sc1 u_sc2 u_sc3 u_sc4 u_sc5 u_sc6 u_sc7
@@ -884,15 +1175,15 @@ part_power = BUILD_DIR=$(2) POWER_LEVEL=$(1) POWER_SCOPE=$(3) POWER_RUN=$(4) POW
 # $(3) workload folder, $(4) its window, $(5) output folder
 idle_power = mkdir -p $(5) && rm -f $(5)/power_*.txt $(5)/idle_ratio.txt && \
   ( $(call part_power,top,$(CHECK_TOP_DIR),dut,idle,$(1),$(2),$(5)) ) && \
-  $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(PART_DIR),$(part),idle,$(1),$(2),$(5)) ) && ) \
+  $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(CHECK_PART_DIR),$(part),idle,$(1),$(2),$(5)) ) && ) \
   ( $(call part_power,top,$(CHECK_TOP_DIR),dut,workload,$(3),$(4),$(5)) ) && \
-  $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(PART_DIR),$(part),workload,$(3),$(4),$(5)) ) && ) \
+  $(foreach part,$(POWER_PARTS),( $(call part_power,partition,$(CHECK_PART_DIR),$(part),workload,$(3),$(4),$(5)) ) && ) \
   python3 scripts/idle_ratio.py $(5)/power_*.txt --parts dut $(POWER_PARTS) --limit-pct $(IDLE_LIMIT_PCT) \
     > $(5)/idle_ratio.txt; status=$$?; \
   grep -E '^(PASS|FAIL)' $(5)/idle_ratio.txt 2> /dev/null; [ $$status -eq 0 ]
 
-POWER_INPUTS := $(CHECK_TOP_DIR)/final.odb $(CHECK_TOP_DIR)/views/$(TOP)_typical.spef $(PART_DIR)/final.odb \
-  $(PART_DIR)/views/$(PARTITION)_typical.spef
+POWER_INPUTS := $(CHECK_TOP_DIR)/final.odb $(CHECK_TOP_DIR)/views/$(TOP)_typical.spef $(CHECK_PART_DIR)/final.odb \
+  $(CHECK_PART_DIR)/views/$(PARTITION)_typical.spef
 idle-ratio: $(POWER_DIR)/idle/dut.vcd $(POWER_DIR)/workload/dut.vcd $(POWER_INPUTS)
 	@$(call idle_power,$(POWER_DIR)/idle,$(IDLE_WINDOW),$(POWER_DIR)/workload,$(LOAD_WINDOW),$(POWER_DIR))
 
@@ -929,12 +1220,137 @@ idle-ratio-bad: $(POWER_DIR)/idle/dut.vcd $(POWER_DIR)/workload/dut.vcd $(POWER_
 	  { echo "idle ratio failed the workload as idle, but not on its ratio"; exit 1; }
 	@echo "idle ratio failed the four broken files and the workload as idle, as it must"
 
+# POWER BREAKDOWN
+# The partition's power by unit and by kind, from a per-instance table in W and the netlist
+# of the same layout. By default the table is sign-off's, from the whole workload run on the
+# routed partition.
+BREAKDOWN_TABLE := build/signoff/$(PARTITION)/power/instances.tsv
+BREAKDOWN_NETLIST := $(PART_DIR)/final.v
+BREAKDOWN_DIR := build/power
+BREAKDOWN_OUT := $(BREAKDOWN_DIR)/breakdown_signoff.txt
+
+# $(1) table, $(2) netlist, $(3) title
+power_breakdown = python3 scripts/power_breakdown.py $(1) $(2) --lef $(PART_LEFS) --top $(PARTITION) \
+  --limits signoff/$(PARTITION).limits.toml --title "$(3)"
+
+.PHONY: power-breakdown power-breakdown-bad stage-power stage-power-bad
+power-breakdown:
+	@mkdir -p $(dir $(BREAKDOWN_OUT))
+	@$(call power_breakdown,$(BREAKDOWN_TABLE),$(BREAKDOWN_NETLIST),$(BREAKDOWN_TABLE)) | tee $(BREAKDOWN_OUT)
+
+# Five broken inputs, each of which must fail for its own reason: the table's first flop
+# cut after 30 characters, the netlist without that flop, a total of that flop that is not the
+# sum of its parts, and a table or a netlist that is not there.
+BREAKDOWN_BAD_DIR := $(BREAKDOWN_DIR)/bad
+
+# $(1) case, $(2) table, $(3) netlist, $(4) pattern of the expected FAIL line
+bad_breakdown = if $(call power_breakdown,$(2),$(3),$(1)) > $(BREAKDOWN_BAD_DIR)/$(1).txt; then \
+    echo "power breakdown passed the $(1) case"; exit 1; fi; \
+  grep -E '$(4)' $(BREAKDOWN_BAD_DIR)/$(1).txt || { echo "power breakdown failed the $(1) case for another reason"; exit 1; }
+
+first_flop = awk -F'\t' '$$2 ~ /^(SDF|DFF)/ { print $(1); exit }' $(BREAKDOWN_TABLE)
+
+power-breakdown-bad:
+	@rm -rf $(BREAKDOWN_BAD_DIR) && mkdir -p $(BREAKDOWN_BAD_DIR)
+	@line=$$($(call first_flop,NR)); \
+	  awk -v line=$$line 'NR == line { $$0 = substr($$0, 1, 30) } 1' $(BREAKDOWN_TABLE) > $(BREAKDOWN_BAD_DIR)/cut.tsv; \
+	  $(call bad_breakdown,cut,$(BREAKDOWN_BAD_DIR)/cut.tsv,$(BREAKDOWN_NETLIST),^FAIL power breakdown: .* line [0-9]+: [0-9]+ fields)
+	@name=$$($(call first_flop,$$1)) \
+	  awk 'index($$0, " \\" ENVIRON["name"] " ") { skip = 1 } skip { if (/\);$$/) skip = 0; next } 1' \
+	  $(BREAKDOWN_NETLIST) > $(BREAKDOWN_BAD_DIR)/missing.v
+	@$(call bad_breakdown,missing,$(BREAKDOWN_TABLE),$(BREAKDOWN_BAD_DIR)/missing.v,^FAIL power breakdown: .* of the table is not in the netlist)
+	@line=$$($(call first_flop,NR)); \
+	  awk -F'\t' -v OFS='\t' -v line=$$line 'NR == line { $$6 = 2 * $$6 } 1' $(BREAKDOWN_TABLE) > $(BREAKDOWN_BAD_DIR)/total.tsv; \
+	  $(call bad_breakdown,total,$(BREAKDOWN_BAD_DIR)/total.tsv,$(BREAKDOWN_NETLIST),^FAIL power breakdown: .* line [0-9]+: .* not the sum)
+	@$(call bad_breakdown,absent,$(BREAKDOWN_BAD_DIR)/absent.tsv,$(BREAKDOWN_NETLIST),^FAIL power breakdown: .*absent.tsv)
+	@$(call bad_breakdown,no_netlist,$(BREAKDOWN_TABLE),$(BREAKDOWN_BAD_DIR)/absent.v,^FAIL power breakdown: .*absent.v)
+	@echo "power breakdown failed the cut line, the missing flop, the wrong total and the absent table and netlist, as it must"
+
+# STAGE POWER
+# Workload power of one partition build at a stage behind the clock tree, by sign-off's
+# method, so that every change is judged on its own netlist and its own activity. The
+# stage's netlist replaces the partition in the top's RTL under the locked bench and cases,
+# the whole workload run is dumped, and the timer reads the first partition's activity on
+# the stage's database at the typical corner. A routed stage can take its extracted
+# parasitics (STAGE_SPEF), any other has them estimated from placement.
+STAGE_BUILD := $(PART_DIR)
+STAGE := hold
+STAGE_SPEF :=
+STAGE_SOURCES := build/eco12/src
+STAGE_INSTANCE := u_sc0
+STAGE_POWER_DIR := build/power/$(notdir $(STAGE_BUILD))_$(STAGE)
+
+# The partition's own RTL modules stay in the list, but nothing instantiates them.
+stage_rtl = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"] if f != sys.argv[3]))' \
+  $(STAGE_SOURCES)/design.json $(STAGE_SOURCES) rtl/$(PARTITION).sv)
+STAGE_BENCH := $(STAGE_SOURCES)/tb/marfa_cpr_tb.sv tests/power_trace_partition.sv
+
+$(STAGE_POWER_DIR)/netlist.v: $(STAGE_BUILD)/$(STAGE).odb scripts/stage_netlist.tcl
+	@mkdir -p $(dir $@)
+	BUILD_DIR=$(STAGE_BUILD) STAGE_ODB=$< STAGE_NETLIST=$@ \
+	  $(call PNR,scripts/stage_netlist.tcl,$(STAGE_POWER_DIR)/netlist.log) > /dev/null
+
+$(STAGE_POWER_DIR)/obj/power_trace: $(STAGE_POWER_DIR)/netlist.v $(CHECK_DIR)/cells.v $(SIM_MODELS) $(STAGE_SOURCES)/design.json \
+                                    $(wildcard $(STAGE_SOURCES)/rtl/*.sv) $(STAGE_BENCH)
+	rm -rf $(STAGE_POWER_DIR)/obj
+	$(call TRACE_BUILD,$(STAGE_POWER_DIR)/obj,$(stage_rtl) $< $(CHECK_DIR)/cells.v $(SIM_MODELS) $(STAGE_BENCH)) \
+	  > $(STAGE_POWER_DIR)/build.log 2>&1
+
+# The bench reads its cases under the folder it runs in. Its dump holds the whole top,
+# about 6 GB, whatever scope the bench asks for, and is removed once it has been read.
+# $(1) plusargs, $(2) dump, $(3) log
+stage_run = ( cd $(STAGE_SOURCES) && $(call TRACE_RUN,$(abspath $(STAGE_POWER_DIR))/obj,+test=workload +vcd=$(abspath $(2)) $(1)) ) \
+  > $(3) 2>&1; grep -q '^BENCH PASS' $(3) || { echo "FAIL stage power: the workload run did not pass ($(3))"; false; }
+
+# The timer on the stage's database: $(1) dump, $(2) scope, $(3) simulation log, $(4) table, $(5) log
+stage_power = BUILD_DIR=$(STAGE_BUILD) STAGE_ODB=$(STAGE_BUILD)/$(STAGE).odb STAGE_SPEF=$(STAGE_SPEF) STAGE_VCD=$(1) \
+  STAGE_SCOPE=$(2) STAGE_LOAD_END_NS=$$(awk '$$1 == "FIGURE" && $$2 == "load_end_ns" { print $$3 }' $(3)) \
+  STAGE_TABLE=$(4) $(call PNR,scripts/stage_power.tcl,$(5)) > /dev/null; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(5) || echo "FAIL stage power: no result in $(5)"; \
+  [ $$status -eq 0 ] && grep -q '^PASS' $(5)
+
+STAGE_SCOPE := power_trace/bench/dut/$(STAGE_INSTANCE)
+STAGE_VCD := $(STAGE_POWER_DIR)/workload.vcd
+$(STAGE_POWER_DIR)/instances.tsv: $(STAGE_POWER_DIR)/obj/power_trace $(STAGE_BUILD)/$(STAGE).odb scripts/stage_power.tcl \
+                                  $(STAGE_SPEF) $(wildcard $(STAGE_SOURCES)/tests/cases/workload/*)
+	rm -f $@ $(STAGE_VCD)
+	@( $(call stage_run,,$(STAGE_VCD),$(STAGE_POWER_DIR)/workload.log) ) && \
+	  ( $(call stage_power,$(STAGE_VCD),$(STAGE_SCOPE),$(STAGE_POWER_DIR)/workload.log,$@.part,$(STAGE_POWER_DIR)/power.log) ); \
+	  status=$$?; rm -f $(STAGE_VCD); exit $$status
+	mv $@.part $@
+
+stage-power: $(STAGE_POWER_DIR)/instances.tsv $(STAGE_POWER_DIR)/netlist.v
+	@$(call power_breakdown,$<,$(STAGE_POWER_DIR)/netlist.v,$(STAGE_BUILD) at $(STAGE)) | tee $(STAGE_POWER_DIR)/breakdown.txt
+
+# Four broken inputs, each of which must fail for its own reason: a dump that is not there,
+# the first 300 MB of the workload's dump, which end long before its last output, and that
+# part read under the top's own scope, which names almost no pin of the partition, and
+# under an instance that the top does not have.
+STAGE_BAD_DIR := $(STAGE_POWER_DIR)/bad
+
+# $(1) case, $(2) dump, $(3) scope, $(4) pattern of the expected FAIL line
+bad_stage = if ( $(call stage_power,$(2),$(3),$(STAGE_POWER_DIR)/workload.log,$(STAGE_BAD_DIR)/$(1).tsv,$(STAGE_BAD_DIR)/$(1).log) ) \
+    > /dev/null; then echo "stage power passed the $(1) case"; exit 1; fi; \
+  grep -E '$(4)' $(STAGE_BAD_DIR)/$(1).log || { echo "stage power failed the $(1) case for another reason"; exit 1; }
+
+stage-power-bad: $(STAGE_POWER_DIR)/instances.tsv
+	@rm -rf $(STAGE_BAD_DIR) && mkdir -p $(STAGE_BAD_DIR)
+	@$(call bad_stage,absent,$(abspath $(STAGE_BAD_DIR))/absent.vcd,$(STAGE_SCOPE),^FAIL stage power: .*absent.vcd cannot be read)
+	@( $(call stage_run,,$(STAGE_BAD_DIR)/full.vcd,$(STAGE_BAD_DIR)/workload.log) ) && \
+	  head -c 300000000 $(STAGE_BAD_DIR)/full.vcd | sed '$$d' > $(STAGE_BAD_DIR)/part.vcd; \
+	  status=$$?; rm -f $(STAGE_BAD_DIR)/full.vcd; exit $$status
+	@$(call bad_stage,part,$(abspath $(STAGE_BAD_DIR))/part.vcd,$(STAGE_SCOPE),^FAIL stage power: .* ends at .* before the workload)
+	@$(call bad_stage,top,$(abspath $(STAGE_BAD_DIR))/part.vcd,power_trace/bench/dut,^FAIL stage power: only .* of the pins)
+	@$(call bad_stage,instance,$(abspath $(STAGE_BAD_DIR))/part.vcd,power_trace/bench/dut/u_sc9,^FAIL stage power: .* was not read)
+	@rm -f $(STAGE_BAD_DIR)/part.vcd
+	@echo "stage power failed the absent dump, the part dump, the top's scope and a missing instance, as it must"
+
 # NETLIST LATENCY
 # The loop latency test on the final netlists of both levels with zero-delay cells. Its
 # probes module is rewritten to name the netlist's flops, and a register that is not found
 # there stops the test.
 LATENCY_DIR := $(CHECK_DIR)/latency
-LATENCY_SOURCES := $(call sources,rtl/cpr_pkg.sv) $(CHECK_TOP_DIR)/final.v $(PART_DIR)/final.v \
+LATENCY_SOURCES := $(call sources,rtl/cpr_pkg.sv) $(CHECK_TOP_DIR)/final.v $(CHECK_PART_DIR)/final.v \
   $(LATENCY_DIR)/loop_probes.sv $(call sources,tests/loop_latency_tb.sv)
 
 # $(1) partition netlist, $(2) output
@@ -942,9 +1358,9 @@ netlist_probes = python3 scripts/netlist_probes.py $(call sources,tests/loop_pro
   --root loop_latency_tb.dut --output $(2)
 
 $(LATENCY_DIR)/loop_probes.sv: $(call sources,tests/loop_probes.sv) scripts/netlist_probes.py $(CHECK_TOP_DIR)/final.v \
-                               $(PART_DIR)/final.v
+                               $(CHECK_PART_DIR)/final.v
 	@mkdir -p $(dir $@)
-	@$(call netlist_probes,$(PART_DIR)/final.v,$@)
+	@$(call netlist_probes,$(CHECK_PART_DIR)/final.v,$@)
 
 # $(1) plusargs, $(2) log
 latency_netlist = $(call NETLIST_SIM,$(CHECK_DIR)/cells.v,$(LATENCY_SOURCES),loop_latency_tb,$(1)) > $(2) 2>&1; \
@@ -961,8 +1377,8 @@ latency-netlist-bad: $(CHECK_DIR)/cells.v $(LATENCY_DIR)/loop_probes.sv
 	  echo "netlist latency passed a loop bound of 15"; exit 1; fi
 	@if ( $(call latency_netlist,+data_bound=20,$(LATENCY_DIR)/latency_data_bad.log) ); then \
 	  echo "netlist latency passed a data-path bound of 20"; exit 1; fi
-	@sed 's/\\fw_q\[15\]\$$_/\\fw_q_renamed[15]$$_/' $(PART_DIR)/final.v > $(LATENCY_DIR)/renamed.v
-	@! cmp -s $(PART_DIR)/final.v $(LATENCY_DIR)/renamed.v
+	@sed 's/\\fw_q\[15\]\$$_/\\fw_q_renamed[15]$$_/' $(CHECK_PART_DIR)/final.v > $(LATENCY_DIR)/renamed.v
+	@! cmp -s $(CHECK_PART_DIR)/final.v $(LATENCY_DIR)/renamed.v
 	@if $(call netlist_probes,$(LATENCY_DIR)/renamed.v,$(LATENCY_DIR)/renamed_probes.sv); then \
 	  echo "netlist probes found a register that the netlist does not hold"; exit 1; fi
 	@echo "netlist latency failed both bounds and the renamed register, as it must"
@@ -976,7 +1392,7 @@ slvt-check: $(foreach level,$(CHECK_LEVELS),$(word 1,$(call level_netlists,$(lev
 	exit $$status
 
 # The partition netlist with every RVT cell swapped for its SLVT twin
-slvt-check-bad: $(PART_DIR)/final.v
+slvt-check-bad: $(CHECK_PART_DIR)/final.v
 	@mkdir -p $(CHECK_DIR)
 	@sed -E 's/_ASAP7_75t_R([ (])/_ASAP7_75t_SL\1/' $< > $(CHECK_DIR)/slvt_bad.v
 	@if python3 scripts/slvt_share.py $(CHECK_DIR)/slvt_bad.v --top $(PARTITION) --level partition-swapped \
@@ -1029,8 +1445,8 @@ $(FLAT_DIR)/top.stamp: FORCE
 # One step of the script, which prints its verdict into its log: $(1) step, $(2) mode,
 # $(3) corner, $(4) output folder, $(5) top constraints, $(6) partition parasitics,
 # $(7) top parasitics.
-flat_step = BUILD_DIR=$(PART_DIR) FLAT_STEP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(4) \
-  FLAT_SDC=$(strip $(5)) FLAT_PART_NETLIST=$(PART_DIR)/final.v FLAT_PART_SPEF=$(strip $(6)) \
+flat_step = BUILD_DIR=$(CHECK_PART_DIR) FLAT_STEP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(4) \
+  FLAT_SDC=$(strip $(5)) FLAT_PART_NETLIST=$(CHECK_PART_DIR)/final.v FLAT_PART_SPEF=$(strip $(6)) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(strip $(7)) FLAT_TOP_WIRES="$(FLAT_TOP_WIRES)" \
   FLAT_PARTITION_PORTS=$(4)/partition_$(2)_$(3).txt \
   $(call PNR,scripts/flat_timing.tcl,$(4)/$(1)_$(2)_$(3).log) > /dev/null; status=$$?; \
@@ -1044,22 +1460,22 @@ flat_run = ( $(call flat_step,partition,$(1),$(2),$(3),$(4),$(5),$(6)) ) && \
   ( $(call flat_step,flat,$(1),$(2),$(3),$(4),$(5),$(6)) )
 
 # A missing partition product stops the run with a FAIL line instead of rebuilding it.
-FLAT_PART_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(PART_DIR)/views/$(PARTITION)_$(corner).spef)
+FLAT_PART_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(CHECK_PART_DIR)/views/$(PARTITION)_$(corner).spef)
 $(filter-out $(CHECK_INPUTS),$(FLAT_PART_SPEFS)):
 	@echo "FAIL $@ is missing: build the partition's views first"; exit 1
 
-flat-timing: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(FLAT_PART_SPEFS) $(FLAT_TOP_INPUTS)
+flat-timing: $(FLAT_DIR)/top.stamp $(CHECK_PART_DIR)/final.v $(FLAT_PART_SPEFS) $(FLAT_TOP_INPUTS)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,$(mode),$(corner),$(FLAT_DIR),constraints/$(TOP).$(mode).sdc,\
-	    $(PART_DIR)/views/$(PARTITION)_$(corner).spef,$(call flat_top_spef,$(corner))) || status=1;)) \
+	    $(CHECK_PART_DIR)/views/$(PARTITION)_$(corner).spef,$(call flat_top_spef,$(corner))) || status=1;)) \
 	exit $$status
 
 # Three broken inputs, each of which must fail: the core clock cut to 600 ps, a top
 # parasitics file cut after its first 100 nets, and the partition's sym_in_data budget
 # cut to 300 ps, which the far rows overrun.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
-flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(PARTITION)_slow.spef
+flat-timing-bad: $(FLAT_DIR)/top.stamp $(CHECK_PART_DIR)/final.v $(CHECK_PART_DIR)/views/$(PARTITION)_slow.spef
 	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/period $(FLAT_BAD_DIR)/wires $(FLAT_BAD_DIR)/budget
 	@cp constraints/$(PARTITION).func.sdc $(FLAT_BAD_DIR)/budget/
 	@sed 's/-max 585 \[get_ports {sym_in_data\[\*\]}\]/-max 300 [get_ports {sym_in_data[*]}]/' \
@@ -1071,14 +1487,14 @@ flat-timing-bad: $(FLAT_DIR)/top.stamp $(PART_DIR)/final.v $(PART_DIR)/views/$(P
 	@cp constraints/$(TOP).common.sdc $(FLAT_BAD_DIR)/period/
 	@awk '/^\*D_NET/ { nets++ } nets <= 100' $(call flat_top_spef,slow) > $(FLAT_BAD_DIR)/wires/$(TOP).spef
 	@if ( $(call flat_run,func,slow,$(FLAT_BAD_DIR)/period,$(FLAT_BAD_DIR)/period/$(TOP).func.sdc,\
-	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(call flat_top_spef,slow)) ); then \
+	    $(CHECK_PART_DIR)/views/$(PARTITION)_slow.spef,$(call flat_top_spef,slow)) ); then \
 	  echo "flat timing passed a core clock of 600 ps"; exit 1; fi
 	@if ( $(call flat_run,func,slow,$(FLAT_BAD_DIR)/wires,constraints/$(TOP).func.sdc,\
-	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(FLAT_BAD_DIR)/wires/$(TOP).spef) ); then \
+	    $(CHECK_PART_DIR)/views/$(PARTITION)_slow.spef,$(FLAT_BAD_DIR)/wires/$(TOP).spef) ); then \
 	  echo "flat timing passed without the top's wires"; exit 1; fi
 	@if ( export FLAT_PART_SDC=$(FLAT_BAD_DIR)/budget/$(PARTITION).func.sdc; \
 	    $(call flat_run,func,slow,$(FLAT_BAD_DIR)/budget,constraints/$(TOP).func.sdc,\
-	    $(PART_DIR)/views/$(PARTITION)_slow.spef,$(call flat_top_spef,slow)) ); then \
+	    $(CHECK_PART_DIR)/views/$(PARTITION)_slow.spef,$(call flat_top_spef,slow)) ); then \
 	  echo "flat timing passed a budget that the far rows overrun"; exit 1; fi
 	@echo "flat timing failed the cut period, the cut parasitics and the cut budget, as it must"
 
@@ -1096,17 +1512,35 @@ SKEW_DIR := build/skew/$(notdir $(CHECK_TOP_DIR))
 SKEW_TOP_NETLIST := $(CHECK_TOP_DIR)/final.v
 skew_top_spef = $(CHECK_TOP_DIR)/views/$(TOP)_$(1).spef
 
-# One corner, which prints its verdict into its log: $(1) corner, $(2) output folder,
-# $(3) top parasitics
+# CLOCK SKEW: INSERTION WINDOW
+# Release 1.0's partition as the frozen top sees it, the mean register arrival from the
+# clock pin and the spread of its registers, and how much later or earlier a new
+# partition's registers may be clocked at each corner (physical plan, insertion window of
+# a new partition). These replace the clock_skew definition of the clock skew section.
+SKEW_INSERTION_PS_slow := 213.0
+SKEW_INSERTION_PS_fast := 121.4
+SKEW_SPREAD_PS_slow := 34.3
+SKEW_SPREAD_PS_fast := 30.8
+SKEW_LATER_PS_slow := 36.8
+SKEW_EARLIER_PS_slow := 30.5
+SKEW_LATER_PS_fast := 8.3
+SKEW_EARLIER_PS_fast := 39.0
+
+# One corner, which prints its verdicts into its log: $(1) corner, $(2) output folder,
+# $(3) top parasitics, $(4) partition parasitics if not the views'
 clock_skew = rm -f $(2)/clock_skew_$(1).log $(2)/clock_skew_$(1).txt; \
-  BUILD_DIR=$(PART_DIR) SKEW_CORNER=$(1) SKEW_DIR=$(2) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+  BUILD_DIR=$(CHECK_PART_DIR) SKEW_CORNER=$(1) SKEW_DIR=$(2) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+  SKEW_INSERTION_PS=$(SKEW_INSERTION_PS_$(1)) SKEW_SPREAD_PS=$(SKEW_SPREAD_PS_$(1)) \
+  SKEW_LATER_PS=$(SKEW_LATER_PS_$(1)) SKEW_EARLIER_PS=$(SKEW_EARLIER_PS_$(1)) \
   SKEW_SDC=constraints/$(TOP).func.sdc SKEW_TOP_NETLIST=$(SKEW_TOP_NETLIST) SKEW_TOP_SPEF=$(strip $(3)) \
-  SKEW_PART_NETLIST=$(PART_DIR)/final.v SKEW_PART_SPEF=$(PART_DIR)/views/$(PARTITION)_$(1).spef \
+  SKEW_PART_NETLIST=$(CHECK_PART_DIR)/final.v \
+  SKEW_PART_SPEF=$(or $(strip $(4)),$(CHECK_PART_DIR)/views/$(PARTITION)_$(1).spef) \
   $(call PNR,scripts/clock_skew.tcl,$(2)/clock_skew_$(1).log) > /dev/null; status=$$?; \
   grep -E '^(PASS|FAIL)' $(2)/clock_skew_$(1).log || echo "FAIL clock skew $(1): no verdict in $(2)/clock_skew_$(1).log"; \
   if grep -E '$(PNR_SDC_FAULTS)' $(2)/clock_skew_$(1).log; then \
     echo "FAIL clock skew $(1): constraints that match nothing"; status=1; fi; \
-  [ $$status -eq 0 ] && grep -q '^PASS' $(2)/clock_skew_$(1).log
+  [ $$status -eq 0 ] && grep -q '^PASS insertion window' $(2)/clock_skew_$(1).log && \
+    ! grep -q '^FAIL' $(2)/clock_skew_$(1).log
 
 clock-skew:
 	@mkdir -p $(SKEW_DIR); status=0; \
@@ -1133,6 +1567,28 @@ clock-skew-bad:
 	    { echo "clock skew failed without the top's parasitics at $(corner) for another reason"; exit 1; };)
 	@echo "clock skew failed the long clock net and the missing parasitics at both corners, as it must"
 
+# Two partitions that the skew between partitions cannot see, since all eight change
+# alike, must fail the window at both corners: the partition's parasitics with the net
+# from its clock pin to the first clock buffer ten times as long, which clocks every
+# register later, and with one clock leaf of 49 registers ten times as long, which widens
+# the spread.
+.PHONY: clock-skew-window-bad
+SKEW_WINDOW_BAD_DIR := build/skew/window_bad
+SKEW_WINDOW_CASES := late:clkbuf_0_core_clk:A:10 spread:clkbuf_leaf_2__03333_:Y:10
+clock-skew-window-bad:
+	@rm -rf $(SKEW_WINDOW_BAD_DIR) && mkdir -p $(addprefix $(SKEW_WINDOW_BAD_DIR)/,$(foreach case,$(SKEW_WINDOW_CASES),$(firstword $(subst :, ,$(case)))))
+	@$(foreach case,$(SKEW_WINDOW_CASES),$(foreach corner,$(SKEW_CORNERS),\
+	  set -- $(subst :, ,$(case)); \
+	  awk -v instance=$$2 -v pin=$$3 -v factor=$$4 -f scripts/stretch_net.awk \
+	    $(PART_DIR)/views/$(PARTITION)_$(corner).spef > $(SKEW_WINDOW_BAD_DIR)/$$1/$(PARTITION)_$(corner).spef || exit 1; \
+	  if ( $(call clock_skew,$(corner),$(SKEW_WINDOW_BAD_DIR)/$$1,$(call skew_top_spef,$(corner)),\
+	      $(SKEW_WINDOW_BAD_DIR)/$$1/$(PARTITION)_$(corner).spef) ); then \
+	    echo "the insertion window passed the $$1 case at $(corner)"; exit 1; fi; \
+	  grep -q '^PASS clock skew $(corner):' $(SKEW_WINDOW_BAD_DIR)/$$1/clock_skew_$(corner).log && \
+	    grep -q '^FAIL insertion window $(corner): .* outside the window$$' $(SKEW_WINDOW_BAD_DIR)/$$1/clock_skew_$(corner).log || \
+	    { echo "the $$1 case failed at $(corner) for another reason"; exit 1; };))
+	@echo "the insertion window failed the late clock pin net and the long clock leaf at both corners, as it must"
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the whole sign-off of each level, the
 # partition first since the top's check of levels reads its verdict, and the project's own
@@ -1157,13 +1613,31 @@ LOSS_CHECKS := CHECK_TOP_DIR=build/$(TOP)_lossflag CHECK_SOURCES=build/eco12/src
 own-checks-loss:
 	$(MAKE) -k $(OWN_CHECKS) $(LOSS_CHECKS)
 
-# The design that ships is release 1.2: the partition and the metal change's top are signed
-# off, with the checks that the partition's hand-off stayed as release 1.0 left it and that
-# the rebuilt start matches the digest of release 1.1, and the own checks on the 1.2 layouts.
-# signoff-1.1 and signoff-1.0 run the earlier releases' tops and own checks as they were
-# released.
-.PHONY: signoff-1.1 signoff-1.0
-signoff: partition top lock lossflag
+# Own checks on the release 1.3 layouts: the top of release 1.2 with the new partition, the
+# patched copy's RTL, bench and cases, in build/checks/marfa_cpr_lowpower and
+# build/skew/marfa_cpr_lowpower, with the new partition's floorplan check and ring proof
+.PHONY: own-checks-lowpower
+LP_CHECKS := CHECK_TOP_DIR=$(LP_TOP_DIR) CHECK_SOURCES=$(LP_SRC) CHECK_DESIGN=$(LP_DESIGN) \
+  CHECK_PART_DIR=$(LP_PART_DIR) CHECK_PART_DESIGN=$(LP_PART_DESIGN)
+own-checks-lowpower:
+	$(MAKE) -k $(OWN_CHECKS) $(LP_CHECKS)
+	$(MAKE) -k check-floorplan-lowpower ring-formal
+
+# The design that ships is release 1.3: the new partition and release 1.2's top with it are
+# signed off, with the checks that release 1.0's partition and release 1.1's and 1.2's tops
+# were rebuilt as recorded, that the new partition's abstract is release 1.0's, and the own
+# checks on the 1.3 layouts. signoff-1.2, signoff-1.1 and signoff-1.0 run the earlier
+# releases' tops and own checks as they were released.
+.PHONY: signoff-1.2 signoff-1.1 signoff-1.0
+signoff: partition top lock lossflag lowpower
+	@mkdir -p build/signoff
+	signoff run signoff/$(LP_PART).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_PART) \
+	  | tee build/signoff/$(LP_PART).log
+	signoff run signoff/$(LP_TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_TOP) | tee build/signoff/$(LP_TOP).log
+	$(MAKE) -k partition-unchanged lock-unchanged loss-unchanged lowpower-abstract own-checks-lowpower 2>&1 \
+	  | tee build/signoff/own_checks_lowpower.log
+
+signoff-1.2: partition top lock lossflag
 	@mkdir -p build/signoff
 	signoff run signoff/$(PARTITION).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
 	  | tee build/signoff/$(PARTITION).log

@@ -1,6 +1,6 @@
 source flow/partition/settings.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/eco.odb {slow fast}
+open_stage $build_dir/$final_start.odb {slow fast}
 
 # FILL
 filler_placement $fill_cells

@@ -28,6 +28,9 @@ set tap_share [expr {[$tap_master getWidth] / double($dbu) / $tap_distance}]
 set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

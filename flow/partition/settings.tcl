@@ -22,6 +22,7 @@ set site_width 0.054
 
 # FLOORPLAN
 set core_utilization 0.52     ;# cells with their scan twins, taps and SRAMs over the core
+set core_size {}              ;# width and height in um, when fixed rather than sized by utilization
 set aspect_ratio 1.5          ;# height over width
 set core_margin 1.08
 set sram_edge_offset 12.0     ;# die west edge to SRAM west edge
@@ -73,10 +74,18 @@ set rcx_rules $platform/rcx_patterns.rules
 set setup_margin 10           ;# room for the hold buffers and the routes to come
 set hold_margin 5             ;# kept inside the block for flat timing at the top
 set eco_setup_margin 2        ;# for the rerouted wires
+set final_start eco           ;# stage whose database the final stage fills
 set hold_cells {}             ;# none set aside for hold repair alone
 set open_hooks {}
 set open_steps {}
 
 proc read_constraints {} {
   read_sdc $::sdc_file
+}
+
+# RELEASE VARIANT
+# A later release of the partition keeps these settings and overrides some of them in a
+# file of its own, named by PART_VARIANT.
+if {[info exists ::env(PART_VARIANT)]} {
+  source flow/partition/$::env(PART_VARIANT).tcl
 }
