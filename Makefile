@@ -800,11 +800,15 @@ picture-lowpower: $(LP_PART_DIR)/final.stamp
 # The bad input moves one pin shape by a grid step and must fail.
 LP_LEF := $(LP_PART_DIR)/views/$(PARTITION).lef
 lp_abstract = grep ' $(PART_DIR)/views/$(PARTITION).lef$$' $(PART_DIGEST) | sed 's\#$(PART_DIR)/views/$(PARTITION).lef\#$(1)\#' \
-  > $(2) && [ -s $(2) ] && python3 scripts/partition_digest.py $(1) --against $(2)
+  > $(2) && [ -s $(2) ] && python3 scripts/partition_digest.py $(1) --against $(2) > $(2:.sha256=.log) 2>&1
 .PHONY: lowpower-abstract lowpower-abstract-bad
 lowpower-abstract: $(LP_PART_DIR)/views.stamp
 	@mkdir -p build/checks/lowpower
-	@$(call lp_abstract,$(LP_LEF),build/checks/lowpower/abstract.sha256)
+	@if $(call lp_abstract,$(LP_LEF),build/checks/lowpower/abstract.sha256); then \
+	  echo "PASS abstract: $(LP_LEF) equals release 1.0's LEF by the partition's record"; \
+	else \
+	  echo "FAIL abstract: $(LP_LEF) differs from release 1.0's LEF by the partition's record"; exit 1; \
+	fi
 
 lowpower-abstract-bad: $(LP_PART_DIR)/views.stamp
 	@mkdir -p build/checks/lowpower
