@@ -544,50 +544,6 @@ lock-unchanged-bad:
 	fi; \
 	exit $$status
 
-# RELEASE 1.3: RELEASE 1.2'S TOP STAYS AS IT IS
-# Release 1.3 places a new partition under release 1.2's top, so the top's placement
-# without dates, its netlist and its GDS without the partition's own cell must stay as
-# recorded in runs/lossflag_release_1.2.sha256 (loss-digest, from the top that release
-# 1.2's sources build). The GDS digest keeps the top's routing and its eight references
-# to the partition, by name and placement. loss-unchanged compares.
-LOSS_BASE := $(LOSS_DIR)/final.def $(LOSS_DIR)/final.v $(LOSS_DIR)/final.gds
-LOSS_DIGEST := runs/lossflag_release_1.2.sha256
-LOSS_DIGEST_FLAGS := --without-cell $(PARTITION) --release 1.2
-.PHONY: loss-digest loss-unchanged loss-unchanged-bad
-loss-digest: $(LOSS_DIR)/gds.stamp
-	python3 scripts/top_digest.py $(LOSS_BASE) $(LOSS_DIGEST_FLAGS) --write $(LOSS_DIGEST)
-
-loss-unchanged:
-	@python3 scripts/top_digest.py $(LOSS_BASE) $(LOSS_DIGEST_FLAGS) --against $(LOSS_DIGEST)
-
-# Copies with a spare cell moved by one site in the DEF, a scan flop moved by one site, one
-# gate shape of a cell changed, one more M4 wire, two more vias, and one reference to the
-# partition moved by one site must fail: the top keeps its metal too. A copy whose
-# partition has one shape more, and a structure that only the partition reaches, must
-# pass, since that is what a new partition changes.
-LOSS_BAD_DIR := build/checks/loss_digest_bad
-loss-unchanged-bad:
-	@mkdir -p $(LOSS_BAD_DIR)
-	@python3 tests/cases/lock_digest_cases.py $(LOSS_DIR)/final.def $(LOSS_DIR)/final.gds $(LOSS_BAD_DIR) \
-	  > $(LOSS_BAD_DIR)/cases.log
-	@python3 tests/partition_digest_cases.py $(LOSS_DIR)/final.gds $(PARTITION) $(LOSS_BAD_DIR) >> $(LOSS_BAD_DIR)/cases.log
-	@status=0; \
-	for case in moved_cell.def:fail moved_instance.gds:fail changed_cell.gds:fail metal_wire.gds:fail \
-	    metal_vias.gds:fail moved_partition.gds:fail new_partition.gds:pass; do \
-	  copy=$${case%:*}; expected=$${case#*:}; \
-	  original=$(LOSS_DIR)/final.$${copy#*.}; \
-	  sed "s#$$original#$(LOSS_BAD_DIR)/$$copy#" $(LOSS_DIGEST) > $(LOSS_BAD_DIR)/$${copy%.*}.sha256; \
-	  if python3 scripts/top_digest.py $$(echo $(LOSS_BASE) | sed "s#$$original#$(LOSS_BAD_DIR)/$$copy#") \
-	      $(LOSS_DIGEST_FLAGS) --against $(LOSS_BAD_DIR)/$${copy%.*}.sha256 > $(LOSS_BAD_DIR)/$${copy%.*}.log 2>&1; then \
-	    verdict=pass; else verdict=fail; fi; \
-	  if [ $$verdict = $$expected ]; then \
-	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOSS_BAD_DIR)/cases.log), as it must"; \
-	  else \
-	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOSS_BAD_DIR)/cases.log)"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
 .PHONY: lock lock-source picture-lock
 # The routed top, and the change: added cells red, spare cells blue, the units' regions
 # green, over the whole top and over the middle of the spine
@@ -700,6 +656,50 @@ picture-loss: $(LOSS_DIR)/final.stamp
 
 lossflag: $(LOSS_DIR)/synth.stamp $(LOSS_DIR)/gds.stamp $(LOSS_DIR)/views.stamp picture-loss
 	@cat $(LOSS_DIR)/edit.summary.txt $(LOSS_DIR)/final.timing.txt
+
+# RELEASE 1.3: RELEASE 1.2'S TOP STAYS AS IT IS
+# Release 1.3 places a new partition under release 1.2's top, so the top's placement
+# without dates, its netlist and its GDS without the partition's own cell must stay as
+# recorded in runs/lossflag_release_1.2.sha256 (loss-digest, from the top that release
+# 1.2's sources build). The GDS digest keeps the top's routing and its eight references
+# to the partition, by name and placement. loss-unchanged compares.
+LOSS_BASE := $(LOSS_DIR)/final.def $(LOSS_DIR)/final.v $(LOSS_DIR)/final.gds
+LOSS_DIGEST := runs/lossflag_release_1.2.sha256
+LOSS_DIGEST_FLAGS := --without-cell $(PARTITION) --release 1.2
+.PHONY: loss-digest loss-unchanged loss-unchanged-bad
+loss-digest: $(LOSS_DIR)/gds.stamp
+	python3 scripts/top_digest.py $(LOSS_BASE) $(LOSS_DIGEST_FLAGS) --write $(LOSS_DIGEST)
+
+loss-unchanged:
+	@python3 scripts/top_digest.py $(LOSS_BASE) $(LOSS_DIGEST_FLAGS) --against $(LOSS_DIGEST)
+
+# Copies with a spare cell moved by one site in the DEF, a scan flop moved by one site, one
+# gate shape of a cell changed, one more M4 wire, two more vias, and one reference to the
+# partition moved by one site must fail: the top keeps its metal too. A copy whose
+# partition has one shape more, and a structure that only the partition reaches, must
+# pass, since that is what a new partition changes.
+LOSS_BAD_DIR := build/checks/loss_digest_bad
+loss-unchanged-bad:
+	@mkdir -p $(LOSS_BAD_DIR)
+	@python3 tests/cases/lock_digest_cases.py $(LOSS_DIR)/final.def $(LOSS_DIR)/final.gds $(LOSS_BAD_DIR) \
+	  > $(LOSS_BAD_DIR)/cases.log
+	@python3 tests/partition_digest_cases.py $(LOSS_DIR)/final.gds $(PARTITION) $(LOSS_BAD_DIR) >> $(LOSS_BAD_DIR)/cases.log
+	@status=0; \
+	for case in moved_cell.def:fail moved_instance.gds:fail changed_cell.gds:fail metal_wire.gds:fail \
+	    metal_vias.gds:fail moved_partition.gds:fail new_partition.gds:pass; do \
+	  copy=$${case%:*}; expected=$${case#*:}; \
+	  original=$(LOSS_DIR)/final.$${copy#*.}; \
+	  sed "s#$$original#$(LOSS_BAD_DIR)/$$copy#" $(LOSS_DIGEST) > $(LOSS_BAD_DIR)/$${copy%.*}.sha256; \
+	  if python3 scripts/top_digest.py $$(echo $(LOSS_BASE) | sed "s#$$original#$(LOSS_BAD_DIR)/$$copy#") \
+	      $(LOSS_DIGEST_FLAGS) --against $(LOSS_BAD_DIR)/$${copy%.*}.sha256 > $(LOSS_BAD_DIR)/$${copy%.*}.log 2>&1; then \
+	    verdict=pass; else verdict=fail; fi; \
+	  if [ $$verdict = $$expected ]; then \
+	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOSS_BAD_DIR)/cases.log), as it must"; \
+	  else \
+	    echo "the digest $${verdict}ed $$(grep -m1 "^$$copy" $(LOSS_BAD_DIR)/cases.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # RELEASE 1.3: LOWER-POWER PARTITION
 # The partition is built again from release 1.2's patched copy with eco/lowpower.patch on

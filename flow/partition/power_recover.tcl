@@ -159,6 +159,14 @@ foreach inst $cells {
 }
 puts [format "downsizing: %d of %d cells, setup %.2f ps, hold %.2f ps" \
   $resized [llength $cells] [worst_slack -max] [worst_slack -min]]
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant, so the timer checks no slew on its tree, which
+# sign-off does at SS. The case analysis is lifted while the tree's slew is repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts [format "scan enable tree repaired: setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
 legalize
 global_route -end_incremental
 route_details power_recover
