@@ -925,6 +925,84 @@ ring-gating-bad: $(LP_SRC)/patch.stamp
 	@grep -m1 -E '^BENCH FAIL gating: .*g_entry\[[0-7]\]\.u_gate passed the clock' $(RING_DIR)/gating_bad.log
 	@echo "ring-gating-bad: the gating bench failed entry gates tied open, as it must"
 
+# RELEASE 1.3: PHASE RING OF THE DELAY LINE
+# The frequency phase that waits from P1 to P12 is a ring of gated entries in release 1.3,
+# which equivalence cannot map onto release 1.0's stage registers. The proof runs both delay
+# lines side by side from an unknown start, and the gating bench judges the entry gates.
+# Each check has a bad case that must fail: a ring read one entry off, and entry gates tied
+# open.
+DELAY_DIR := build/dline
+DELAY_FORMAL_FILES := tests/formal/delay_equiv.sv tests/formal/delay_equiv.sby tests/formal/delay_sram_stub.sv
+lp_design_files ?= $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+  $(1)/design.json $(1))
+
+.PHONY: delay-formal delay-formal-bad delay-gating delay-gating-bad
+
+# FORMAL
+# Run folder of one proof: release 1.3's delay line, release 1.0's under its own name, the
+# valid pipeline, the packages, the gate wrapper and the gate's simulation model. $(1) folder
+delay_formal_stage = rm -rf $(1) && mkdir -p $(1) && \
+  cp $(LP_SRC)/rtl/cpr_pkg.sv $(LP_SRC)/rtl/cpr_clock_gate.sv $(LP_SRC)/sim/ICGx1_ASAP7_75t_R.v \
+    $(LP_SRC)/rtl/cpr_activity.sv $(LP_SRC)/rtl/cpr_delay_line.sv $(DELAY_FORMAL_FILES) $(1)/ && \
+  sed 's/^module cpr_delay_line$$/module cpr_delay_line_shift/' rtl/cpr_delay_line.sv > $(1)/cpr_delay_line_shift.sv && \
+  grep -q '^module cpr_delay_line_shift$$' $(1)/cpr_delay_line_shift.sv
+delay_formal_run = (cd $(1) && sby -f delay_equiv.sby > sby.log 2>&1)
+
+# Only an exit code of 0 with the PASS status file and a closed induction counts as proved.
+delay-formal: $(LP_SRC)/patch.stamp
+	@$(call delay_formal_stage,$(DELAY_DIR)/formal)
+	@if $(call delay_formal_run,$(DELAY_DIR)/formal) && [ -e $(DELAY_DIR)/formal/delay_equiv/PASS ] && \
+	    grep -q 'successful proof by k-induction' $(DELAY_DIR)/formal/sby.log; then \
+	  echo "PASS delay-formal: the phase ring equals the stage registers after a reset of 8 edges"; \
+	else \
+	  echo "FAIL delay-formal: $$(grep -m1 -E 'DONE|ERROR' $(DELAY_DIR)/formal/sby.log)"; exit 1; \
+	fi
+
+# The bad ring reads the entry after the pointer. A phase reaches P13 some 44 solver steps
+# after the start, which the SMT base case does not reach in an hour, so the bad case runs
+# a bit-level bounded check of 50 steps instead. It must end in FAIL with a failed
+# assertion of the harness, not in an error or an undecided result.
+delay-formal-bad: $(LP_SRC)/patch.stamp
+	@$(call delay_formal_stage,$(DELAY_DIR)/formal_bad)
+	@sed -i 's/^mode prove$$/mode bmc/; s/^depth 6$$/depth 50/; s/^smtbmc z3$$/abc bmc3/' $(DELAY_DIR)/formal_bad/delay_equiv.sby
+	@[ $$(grep -c -E '^(mode bmc|depth 50|abc bmc3)$$' $(DELAY_DIR)/formal_bad/delay_equiv.sby) -eq 3 ]
+	@sed -i 's/_entry\[phase_pointer\];/_entry[(phase_pointer + 1) % PHASE_ENTRIES];/' $(DELAY_DIR)/formal_bad/cpr_delay_line.sv
+	@[ $$(grep -c '_entry\[(phase_pointer + 1) % PHASE_ENTRIES\];' $(DELAY_DIR)/formal_bad/cpr_delay_line.sv) -eq 2 ]
+	@if $(call delay_formal_run,$(DELAY_DIR)/formal_bad); then \
+	  echo "delay-formal-bad: the proof passed a ring read one entry off"; exit 1; fi
+	@[ -e $(DELAY_DIR)/formal_bad/delay_equiv/FAIL ] && grep -q 'DONE (FAIL' $(DELAY_DIR)/formal_bad/sby.log && \
+	  grep -m1 'failed assertion delay_equiv\..* at delay_equiv\.sv' $(DELAY_DIR)/formal_bad/sby.log || \
+	  { echo "delay-formal-bad: the proof did not fail on an assertion: $$(grep -m1 -E 'DONE|ERROR' $(DELAY_DIR)/formal_bad/sby.log)"; exit 1; }
+	@echo "delay-formal-bad: the proof failed on a ring read one entry off, as it must"
+
+# GATING BENCH
+# Release 1.3's RTL with its gating bench, which also judges the phase ring's entry gates.
+# $(1) source folder, $(2) log
+delay_gating_run = $(call SIM_RUN,$(call lp_design_files,$(1)) $(1)/tests/gating_tb.sv,gating_tb,+seed=1 +partition_ports) \
+  > $(2) 2>&1
+
+delay-gating: $(LP_SRC)/patch.stamp
+	@mkdir -p $(DELAY_DIR)
+	@if $(call delay_gating_run,$(LP_SRC),$(DELAY_DIR)/gating.log) && grep -q '^BENCH PASS' $(DELAY_DIR)/gating.log; then \
+	  echo "PASS delay-gating: $$(grep -m1 '^gating:' $(DELAY_DIR)/gating.log)"; \
+	else \
+	  echo "FAIL delay-gating: $$(grep -m1 -E '^(BENCH FAIL|ERROR)' $(DELAY_DIR)/gating.log)"; exit 1; \
+	fi
+
+# The bad copy ties every entry gate of the phase ring open, and the bench must name one
+# that passed the clock while its enable was low.
+delay-gating-bad: $(LP_SRC)/patch.stamp
+	@rm -rf $(DELAY_DIR)/gating_bad && mkdir -p $(DELAY_DIR)/gating_bad
+	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tests $(LP_SRC)/design.json $(DELAY_DIR)/gating_bad/
+	@sed -i "s/\.enable     ((valid\[1\] & (phase_pointer == POINTER_BITS'(i))) | rst),/.enable     (1'b1),/" \
+	  $(DELAY_DIR)/gating_bad/rtl/cpr_delay_line.sv
+	@grep -q "\.enable     (1'b1)," $(DELAY_DIR)/gating_bad/rtl/cpr_delay_line.sv
+	@$(call delay_gating_run,$(DELAY_DIR)/gating_bad,$(DELAY_DIR)/gating_bad.log) || true
+	@if grep -q '^BENCH PASS' $(DELAY_DIR)/gating_bad.log; then \
+	  echo "delay-gating-bad: the gating bench passed phase entry gates tied open"; exit 1; fi
+	@grep -m1 -E '^BENCH FAIL gating: .*u_delay_line\.g_entry\[([0-9]|10)\]\.u_gate passed the clock' $(DELAY_DIR)/gating_bad.log
+	@echo "delay-gating-bad: the gating bench failed phase entry gates tied open, as it must"
+
 # TOP OF RELEASE 1.3
 # Release 1.2's final top, after the digest check, with the new partition in its GDS and views
 LP_TOP_LEFS := $(filter-out $(PART_DIR)/%,$(TOP_LEFS)) $(LP_LEF)
@@ -939,6 +1017,15 @@ $(LP_TOP_DIR)/gds.stamp: $(LP_TOP_DIR)/final.stamp $(LP_PART_DIR)/gds.stamp $(LP
 	    'fakeregfile_*' $(LP_TOP_LEFS) -- $(PART_CELL_GDS) $(LP_PART_DIR)/final.gds > $(LP_TOP_DIR)/gds.log 2>&1)
 
 $(eval $(call views_stage,$(LP_TOP_DIR),flow/lowpower,$(TOP),$(LP_PART_DIR)/views.stamp $(TOP_FLOW_INPUTS)))
+
+# The top of release 1.3 against release 1.2's record: the same placement and netlist, and
+# a GDS that differs only inside the partition's own cell
+.PHONY: lowpower-top-unchanged
+lowpower-top-unchanged: $(LP_TOP_DIR)/gds.stamp
+	@mkdir -p build/checks/lowpower
+	@sed 's#$(LOSS_DIR)/final\.#$(LP_TOP_DIR)/final.#' $(LOSS_DIGEST) > build/checks/lowpower/top.sha256
+	@python3 scripts/top_digest.py $(addprefix $(LP_TOP_DIR)/final.,def v gds) $(LOSS_DIGEST_FLAGS) \
+	  --against build/checks/lowpower/top.sha256
 
 .PHONY: lowpower
 lowpower: lowpower-partition $(LP_TOP_DIR)/gds.stamp $(LP_TOP_DIR)/views.stamp
@@ -1003,7 +1090,7 @@ model-test: $(LOSS_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider $(LOSS_SRC)/model/tests
 
 ci: ci-flow-lowpower equivalence-lowpower check-floorplan-lowpower-bad early-ci signoff-function model-test own-tests \
-  four-state-lowpower ring-formal ring-formal-bad ring-gating-bad
+  four-state-lowpower ring-formal ring-formal-bad ring-gating-bad delay-formal delay-gating-bad
 
 # OWN TESTS
 # Loop and data-path latency, and no unknown control output after reset, each also run on
@@ -1625,7 +1712,7 @@ LP_CHECKS := CHECK_TOP_DIR=$(LP_TOP_DIR) CHECK_SOURCES=$(LP_SRC) CHECK_DESIGN=$(
   CHECK_PART_DIR=$(LP_PART_DIR) CHECK_PART_DESIGN=$(LP_PART_DESIGN)
 own-checks-lowpower:
 	$(MAKE) -k $(OWN_CHECKS) $(LP_CHECKS)
-	$(MAKE) -k check-floorplan-lowpower ring-formal
+	$(MAKE) -k check-floorplan-lowpower ring-formal delay-formal
 
 # The design that ships is release 1.3: the new partition and release 1.2's top with it are
 # signed off, with the checks that release 1.0's partition and release 1.1's and 1.2's tops
@@ -1638,7 +1725,7 @@ signoff: partition top lock lossflag lowpower
 	signoff run signoff/$(LP_PART).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_PART) \
 	  | tee build/signoff/$(LP_PART).log
 	signoff run signoff/$(LP_TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_TOP) | tee build/signoff/$(LP_TOP).log
-	$(MAKE) -k partition-unchanged lock-unchanged loss-unchanged lowpower-abstract own-checks-lowpower 2>&1 \
+	$(MAKE) -k partition-unchanged lock-unchanged loss-unchanged lowpower-abstract lowpower-top-unchanged own-checks-lowpower 2>&1 \
 	  | tee build/signoff/own_checks_lowpower.log
 
 signoff-1.2: partition top lock lossflag

@@ -202,7 +202,9 @@ def base_layer_digest(path):
 # references to the partition, so the partition's name and every placement of it count.
 # A structure that the partition shares with the rest, such as a cell or a via of the kit,
 # stays in. What only the partition reaches is left out, since a new partition brings its
-# own.
+# own. The merge adds the partition's copy of a shared kit cell to the top's, which repeats
+# its shapes, so a structure's elements are taken as a set: a new partition that uses other
+# kit cells repeats other shapes but draws nothing new.
 def without_cell_digest(path, cell):
     header, structures = read_structures(path)
     referenced = {reference for elements in structures.values() for _, _, reference in elements if reference}
@@ -230,7 +232,7 @@ def without_cell_digest(path, cell):
         digest.update(record)
     for name in sorted(reached):
         digest.update(b"STRUCTURE " + name + b"\n")
-        for element in sorted(element for element, _, _ in structures[name]):
+        for element in sorted({element for element, _, _ in structures[name]}):
             digest.update(element)
     return digest.hexdigest()
 
