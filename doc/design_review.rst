@@ -260,4 +260,48 @@ The model tests named here are in ``model/tests/test_lock_lost.py``.
      - * the top floorplan check on the 1.2 top, and its bad input
      - written, met: the top floorplan check passes on the 1.2 top (3,178 of 3,178 scan flops, 2 live spares counted), and ``make check-floorplan-top-spare-bad`` fails as it must
 
+Review of change 3
+==================
+
+Change 3 is the lower-power partition of release 1.3, built again at the same function, clock, budgets and abstract under release 1.2's top. One reviewer who had no part in it read the statement of work, the plan, and release 1.2's window accumulator, gating and partition RTL, physical plan, budgets, clock skew, flat timing and idle ratio records. Each finding was checked against the plan and the records before it was fixed. The same review found the ring equal to the shift register cycle by cycle, scan shift through the gates' test enable, the chain lengths, the idle ratio, the abstract and the top's port skew sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P1
+     - The locked workload runs at 34.006 GBd, so valid is 1 on every edge and every stage gate is open. Gating registers that hold a value saves little (the frequency word and gain, 24 flops, about 0.03 mW). The ring's clock pins alone give about 0.59 mW, a third of the 1.72 mW needed, and no lever for the rest is sized.
+     - medium
+     - The levers are data switching, the clock tree and downsizing, ordered by a breakdown of release 1.0's power by unit and kind. 15.0 mW is a stretch goal, set in the sign-off configuration before the run, and a miss after three sets of changes stays pending with its best figure and cause.
+     - * ``make power-breakdown`` on release 1.0's sign-off table, and its bad inputs
+       * the table of changes in ``runs/lowpower.rst``
+     - PASS_P1
+   * - P2
+     - ``tests/gating_tb.sv`` knows only the root, input, stage and top gates. The first ring entry gate is a gate that the specification does not describe, so the gating bench fails, and with it every mutant run.
+     - medium
+     - Every new gate and its enable is in the specification's gating section and in the gating bench: a window entry opens exactly when the ring pointer names it or the registered reset is set, and a phase entry exactly when ``v1`` is 1 and its pointer names it, or in reset.
+     - * the gating bench on the 1.3 RTL (extra bench of ``signoff/cpr_subcarrier_lowpower.toml``)
+       * ``make ring-gating-bad`` and ``make delay-gating-bad`` (entry gates tied open)
+     - PASS_P2
+   * - P3
+     - Measured at placement against release 1.0's activity, the ring's new nets have none, so the timer clocks its 480 sinks at the full rate and shows no saving, and there is no clock tree to judge the tree lever.
+     - medium
+     - Each change is measured on a gate-level run of the locked workload on its own netlist behind the clock tree, by sign-off's method (``make stage-power``).
+     - * the rows of ``runs/lowpower.rst``, each from its own netlist and activity
+       * ``make stage-power-bad``
+     - PASS_P3
+   * - P4
+     - The insertion window rested on release 1.0's budget slack, while the top that takes the new partition is release 1.2's, whose lock change rebuilt the units that drive the frequency, configuration and reset ports. The least early slack on the 1.0 layouts was ``scan_in`` at +23.6 ps.
+     - low
+     - The window is sized from the smallest budget slack per group on release 1.2's layouts (``doc/physical.rst``, insertion window of a new partition): at most 36.8 ps later and 30.5 ps earlier at SS, 8.3 ps later and 39.0 ps earlier at FF.
+     - * flat timing with the budget slack per group on the 1.2 layouts and on the 1.3 layouts
+       * ``make clock-skew`` against the window, and ``make clock-skew-window-bad``
+     - PASS_P4
+
 Architectural changes made later get the same review before they are built, and their cases are added here.

@@ -97,3 +97,23 @@ marfa_cpr_lossflag,setup_slack_ns,0.011152
 marfa_cpr_lossflag,synth_cells,8097
 marfa_cpr_lossflag,timed_endpoints,17644
 marfa_cpr_lossflag,wire_length_um,770220
+marfa_cpr_lowpower,bench_idle_end_ns,603.752
+marfa_cpr_lowpower,bench_idle_start_ns,190.082
+marfa_cpr_lowpower,bench_latency_cycles,21
+marfa_cpr_lowpower,bench_load_end_ns,1714.5
+marfa_cpr_lowpower,bench_load_start_ns,190.082
+marfa_cpr_lowpower,bench_min_subcarrier_gbaud,4.251
+marfa_cpr_lowpower,bench_port_gbaud,34.006
+marfa_cpr_lowpower,cell_area_um2,2550.61
+marfa_cpr_lowpower,core_area_um2,89398.4
+marfa_cpr_lowpower,die_area_um2,90857.5
+marfa_cpr_lowpower,excepted_endpoints,1396
+marfa_cpr_lowpower,exceptions,8
+marfa_cpr_lowpower,hold_slack_ns,0.002278
+marfa_cpr_lowpower,max_delays_ns,0.941
+marfa_cpr_lowpower,period_ns,0.941
+marfa_cpr_lowpower,power_mw,138.12
+marfa_cpr_lowpower,setup_slack_ns,0.011152
+marfa_cpr_lowpower,synth_cells,8097
+marfa_cpr_lowpower,timed_endpoints,17644
+marfa_cpr_lowpower,wire_length_um,770220
