@@ -1091,8 +1091,13 @@ model-test: $(LOSS_SRC)/patch.stamp
 
 # Equivalence of the new partition's placed netlist with its RTL (equivalence-lowpower) ends
 # undecided and stays out of CI until it decides; signoff/pending lists it.
-ci: ci-flow-lowpower check-floorplan-lowpower-bad early-ci signoff-function model-test own-tests \
-  four-state-lowpower ring-formal ring-formal-bad ring-gating-bad delay-formal delay-gating-bad
+# The benches with mutants run beside the proofs and own tests, which share no folder with them.
+.PHONY: ci-checks
+ci: ci-flow-lowpower check-floorplan-lowpower-bad early-ci model-test $(LP_SRC)/patch.stamp
+	$(MAKE) -j 2 signoff-function ci-checks
+
+ci-checks:
+	$(MAKE) own-tests four-state-lowpower ring-formal ring-formal-bad ring-gating-bad delay-formal delay-gating-bad
 
 # OWN TESTS
 # Loop and data-path latency, and no unknown control output after reset, each also run on
