@@ -281,27 +281,27 @@ Change 3 is the lower-power partition of release 1.3, built again at the same fu
      - The levers are data switching, the clock tree and downsizing, ordered by a breakdown of release 1.0's power by unit and kind. 15.0 mW is a stretch goal, set in the sign-off configuration before the run, and a miss after three sets of changes stays pending with its best figure and cause.
      - * ``make power-breakdown`` on release 1.0's sign-off table, and its bad inputs
        * the table of changes in ``runs/lowpower.rst``
-     - PASS_P1
+     - written, met: the breakdown ordered the changes (the output derotator, not the test-phase array, led), and the partition signs off at 14.997 mW against the goal of 15.0 mW (``runs/lowpower.rst``)
    * - P2
      - ``tests/gating_tb.sv`` knows only the root, input, stage and top gates. The first ring entry gate is a gate that the specification does not describe, so the gating bench fails, and with it every mutant run.
      - medium
      - Every new gate and its enable is in the specification's gating section and in the gating bench: a window entry opens exactly when the ring pointer names it or the registered reset is set, and a phase entry exactly when ``v1`` is 1 and its pointer names it, or in reset.
      - * the gating bench on the 1.3 RTL (extra bench of ``signoff/cpr_subcarrier_lowpower.toml``)
        * ``make ring-gating-bad`` and ``make delay-gating-bad`` (entry gates tied open)
-     - PASS_P2
+     - written, met: the gating bench passes on the 1.3 RTL (285 gates, 0 errors) in the sign-off's extra bench, and fails on either ring's entry gates tied open
    * - P3
      - Measured at placement against release 1.0's activity, the ring's new nets have none, so the timer clocks its 480 sinks at the full rate and shows no saving, and there is no clock tree to judge the tree lever.
      - medium
      - Each change is measured on a gate-level run of the locked workload on its own netlist behind the clock tree, by sign-off's method (``make stage-power``).
      - * the rows of ``runs/lowpower.rst``, each from its own netlist and activity
        * ``make stage-power-bad``
-     - PASS_P3
+     - written, met: seven rows, each from its own netlist at ``hold``; the pair history ring alone cost 0.13 mW there until the tree bound was raised
    * - P4
      - The insertion window rested on release 1.0's budget slack, while the top that takes the new partition is release 1.2's, whose lock change rebuilt the units that drive the frequency, configuration and reset ports. The least early slack on the 1.0 layouts was ``scan_in`` at +23.6 ps.
      - low
      - The window is sized from the smallest budget slack per group on release 1.2's layouts (``doc/physical.rst``, insertion window of a new partition): at most 36.8 ps later and 30.5 ps earlier at SS, 8.3 ps later and 39.0 ps earlier at FF.
      - * flat timing with the budget slack per group on the 1.2 layouts and on the 1.3 layouts
        * ``make clock-skew`` against the window, and ``make clock-skew-window-bad``
-     - PASS_P4
+     - written, open: SS passes; at FF the new partition is 5.6 ps later and 4.9 ps wider, 10.6 ps against 8.3 ps by the window's rule, while flat timing leaves +2.8 ps (``signoff/pending``)
 
 Architectural changes made later get the same review before they are built, and their cases are added here.

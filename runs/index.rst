@@ -37,7 +37,7 @@ metal change, one route round   top        sign-off   +8.3      0         +7.3  
 metal change, checked rounds    top        final      +2.4      0         +7.4                  0    2,551       eco_lossflag.rst
 metal change, sign-off          top        sign-off   +11.2     0         +7.3                  0    2,551       eco_lossflag.rst
 release 1.2, make signoff       both       sign-off   +11.2     0         +7.3                  0    2,551       release_1.2.rst
-low power, ring alone (25 ps)    partition  hold       -5.4      -5.4      +6.1                       3,810       lowpower.rst
+low power, ring alone           partition  hold       -5.4      -5.4      +6.1                       3,810       lowpower.rst
 low power, ring, tree 40 ps     partition  hold       +22.6     0         +7.0                       3,810       lowpower.rst
 low power, set of 2 changes     partition  sign-off   +16.3     0         +8.2                  0    3,835       lowpower.rst
 low power, release build        partition  final      +11.4     0         +7.3                  0    3,848       lowpower.rst

@@ -107,21 +107,21 @@ idle ratio of the subsystem                    1.7%             1.8%
 
 The least budget slack of each port group over the eight placements, in func mode, on release 1.2's top with release 1.0's partition and with release 1.3's (``make flat-timing``):
 
-=================  ===========  ===========  ===========  ===========
-group              late SS      early SS     late FF      early FF
-=================  ===========  ===========  ===========  ===========
-sym_in_valid       64.2, 71.7   112.8, 111.9 254.5, 259.9 32.8, 27.3
-sym_in_data        41.1, 58.4   90.3, 74.9   286.7, 291.5 24.1, 16.9
-freq_word          108.1, 112.4 136.3, 121.8 312.5, 322.2 59.8, 53.0
-cfg                145.6, 150.1 124.2, 114.6 326.1, 334.6 39.2, 33.7
-reset              124.2, 134.9 142.3, 133.8 264.0, 269.6 67.6, 62.3
-scan_in            90.8, 89.2   36.8, 26.8   212.5, 218.3 8.3, 2.8
-sym_out_valid      46.4, 33.0   112.9, 119.4 369.0, 363.9 66.4, 72.4
-sym_out_data       52.4, 43.3   72.2, 85.4   319.9, 308.7 42.3, 46.1
-phasor             83.0, 102.1  37.7, 76.3   271.2, 277.3 39.0, 54.2
-status             120.2, 120.1 30.5, 57.3   171.7, 176.9 45.0, 62.5
-scan_out           140.1, 142.9 170.3, 212.5 286.2, 286.5 93.3, 103.5
-=================  ===========  ===========  ===========  ===========
+=================  ==============  ==============  ==============  ==============
+group              late SS         early SS        late FF         early FF
+=================  ==============  ==============  ==============  ==============
+sym_in_valid       64.2, 71.7      112.8, 111.9    254.5, 259.9    32.8, 27.3
+sym_in_data        41.1, 58.4      90.3, 74.9      286.7, 291.5    24.1, 16.9
+freq_word          108.1, 112.4    136.3, 121.8    312.5, 322.2    59.8, 53.0
+cfg                145.6, 150.1    124.2, 114.6    326.1, 334.6    39.2, 33.7
+reset              124.2, 134.9    142.3, 133.8    264.0, 269.6    67.6, 62.3
+scan_in            90.8, 89.2      36.8, 26.8      212.5, 218.3    8.3, 2.8
+sym_out_valid      46.4, 33.0      112.9, 119.4    369.0, 363.9    66.4, 72.4
+sym_out_data       52.4, 43.3      72.2, 85.4      319.9, 308.7    42.3, 46.1
+phasor             83.0, 102.1     37.7, 76.3      271.2, 277.3    39.0, 54.2
+status             120.2, 120.1    30.5, 57.3      171.7, 176.9    45.0, 62.5
+scan_out           140.1, 142.9    170.3, 212.5    286.2, 286.5    93.3, 103.5
+=================  ==============  ==============  ==============  ==============
 
 Every group keeps positive slack in every placement. The inputs lost early slack and the outputs gained it, as a later clock does, and the least is the scan input of ``u_sc4`` at FF, +2.8 ps.
 
