@@ -118,12 +118,12 @@ The block has 70 chains of at most 700 flops, and no chain mixes clocks.
 6 + 8k + j              chain j of ``u_sc<k>`` (j, k 0-7)    ``core_clk``
 ======================  ===================================  ============
 
-``scan_out`` uses the same numbering. Synchronizer flops are not on any chain. Each partition chain holds 396 to 398 flops, and the top's own chains 479 to 565 in release 1.2 (478 to 565 in release 1.1, 420 to 528 in release 1.0), so a shift of 565 cycles flushes every chain (``make scan-check``). ``scan_en`` must be 0 in ``func`` and 1 in ``shift``; it reaches every scan flop and every clock gate's test enable through a buffer tree at each level.
+``scan_out`` uses the same numbering. Synchronizer flops are not on any chain. Each partition chain holds 396 to 398 flops (350 to 353 in release 1.3), and the top's own chains 479 to 565 in release 1.2 (478 to 565 in release 1.1, 420 to 528 in release 1.0), so a shift of 565 cycles flushes every chain (``make scan-check``). ``scan_en`` must be 0 in ``func`` and 1 in ``shift``; it reaches every scan flop and every clock gate's test enable through a buffer tree at each level.
 
 Hand-off views
 ==============
 
-The block that ships is release 1.2, the loss-of-lock flag made in metal only on release 1.1's top (``runs/eco_lossflag.rst``), which added the loop lock indication as an ECO on release 1.0's routed top (``runs/eco_lock.rst``). ``make`` builds release 1.0's views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition, ``make lock`` builds release 1.1's top in ``build/marfa_cpr_lock`` and ``make lossflag`` release 1.2's in ``build/marfa_cpr_lossflag``, each with the same files. The partition's views and GDS are the same for all three releases (``make partition-unchanged``), and release 1.2's cells stand where release 1.1 placed them. Each level's views can also be built alone. The list below names release 1.0's files; those of releases 1.1 and 1.2 have the same names under their own folders, and the targets ``lock`` and ``lossflag`` build them all.
+The block that ships is release 1.3: release 1.2's top, cell for cell and wire for wire, with a partition built again for power at the same function, pins and abstract (``runs/lowpower.rst``). Release 1.2 is the loss-of-lock flag made in metal only on release 1.1's top (``runs/eco_lossflag.rst``), which added the loop lock indication as an ECO on release 1.0's routed top (``runs/eco_lock.rst``). ``make`` builds release 1.0's views from a clean checkout, in ``build/marfa_cpr/views`` for the top and ``build/cpr_subcarrier/views`` for the partition, ``make lock`` builds release 1.1's top in ``build/marfa_cpr_lock``, ``make lossflag`` release 1.2's in ``build/marfa_cpr_lossflag`` and ``make lowpower`` release 1.3's in ``build/marfa_cpr_lowpower`` with its partition in ``build/cpr_subcarrier_lowpower``, each with the same files. Releases 1.0 to 1.2 share release 1.0's partition views and GDS (``make partition-unchanged``). Release 1.3's partition keeps release 1.0's LEF (``make lowpower-abstract``) but has its own timing views, netlist, parasitics and GDS, so an integration that took release 1.2 must take the 1.3 partition's Liberty and GDS with the 1.3 top. Each level's views can also be built alone. The list below names release 1.0's files; those of the later releases have the same names under their own folders.
 
 =========  ======================================  ===================================  ======================================================================
 view       file                                    make target                          content
