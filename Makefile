@@ -1718,8 +1718,7 @@ own-checks-loss:
 LP_CHECKS := CHECK_TOP_DIR=$(LP_TOP_DIR) CHECK_SOURCES=$(LP_SRC) CHECK_DESIGN=$(LP_DESIGN) \
   CHECK_PART_DIR=$(LP_PART_DIR) CHECK_PART_DESIGN=$(LP_PART_DESIGN)
 own-checks-lowpower:
-	$(MAKE) -k $(OWN_CHECKS) $(LP_CHECKS)
-	$(MAKE) -k check-floorplan-lowpower ring-formal delay-formal
+	$(MAKE) -k $(OWN_CHECKS) check-floorplan-lowpower ring-formal delay-formal $(LP_CHECKS)
 
 # The design that ships is release 1.3: the new partition and release 1.2's top with it are
 # signed off, with the checks that release 1.0's partition and release 1.1's and 1.2's tops
