@@ -1726,13 +1726,17 @@ own-checks-lowpower:
 # checks on the 1.3 layouts. signoff-1.2, signoff-1.1 and signoff-1.0 run the earlier
 # releases' tops and own checks as they were released.
 .PHONY: signoff-1.2 signoff-1.1 signoff-1.0
+# A failing level does not stop the own checks; the target fails at the end.
 signoff: partition top lock lossflag lowpower
 	@mkdir -p build/signoff
+	status=0; \
 	signoff run signoff/$(LP_PART).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_PART) \
-	  | tee build/signoff/$(LP_PART).log
-	signoff run signoff/$(LP_TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_TOP) | tee build/signoff/$(LP_TOP).log
+	  | tee build/signoff/$(LP_PART).log || status=1; \
+	signoff run signoff/$(LP_TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(LP_TOP) \
+	  | tee build/signoff/$(LP_TOP).log || status=1; \
 	$(MAKE) -k partition-unchanged lock-unchanged loss-unchanged lowpower-abstract lowpower-top-unchanged own-checks-lowpower 2>&1 \
-	  | tee build/signoff/own_checks_lowpower.log
+	  | tee build/signoff/own_checks_lowpower.log || status=1; \
+	exit $$status
 
 signoff-1.2: partition top lock lossflag
 	@mkdir -p build/signoff
