@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit df1e591: release 1.2's top, unchanged, with the lower-power partition in all eight placements (``runs/lowpower.rst``). It was checked out into an empty folder beside the repository, with ``build/`` a link to an empty cache folder, and built and checked there by the command::
+Release 1.3 was run at commit df1e591: release 1.2's top, unchanged, with the lower-power partition in all eight placements (``runs/lowpower.rst``). It was checked out into an empty folder beside the repository, with ``build/`` a link to an empty cache folder, and built and checked there by the command::
 
   make signoff SIGNOFF_FLAGS=--release
 
@@ -93,7 +93,12 @@ Top::
 Own checks
 ----------
 
-OWNCHECKS
+The run stopped after the top's verdict, before the checks that ``make signoff`` runs next (commit 8d63033 lets them run after a failing level). They were run by hand in the same folder on the same layouts, with the targets of ``make signoff``: every one passed but the insertion window at FF.
+
+* release 1.0's partition, release 1.1's and 1.2's tops equal their records; the 1.3 partition's LEF equals release 1.0's; the 1.3 top equals release 1.2's record
+* the 1.3 partition's floorplan check (52.8%), the top floorplan check, scan shift through every chain (partition 8 chains of at most 353, top 70 of at most 565)
+* both ring proofs, the idle ratio (1.8%), SLVT (partition 9.3%, top 13.4%), flat timing in both modes at both corners (setup +2.4 ps, hold +7.7 ps), the top's paths, both latency bounds (21 and 16 cycles), the four-state simulation
+* clock skew: 14.9 ps between partitions at SS and 13.3 ps at FF; insertion window passes at SS and fails at FF (10.6 ps against 8.3 ps)
 
 What was not run or is open
 ---------------------------
