@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-build_clock_tree
+build_clock_tree {*}$clock_tree_options
 
 # SRAM CLOCK BUFFERS
 # A leaf is a net of the tree below the SRAMs' own clock net that drives registers.
@@ -131,11 +131,25 @@ lassign [[[$block findInst $input_gate_name] findITerm CLK] getAvgXY] found gate
 set delay_buffers 0
 set lag [gated_lag $gated_clock_pins]
 puts [format "input gate: %d registers, %.1f ps from the mean arrival" [llength $gated_clock_pins] $lag]
+# Before a further buffer, the slower cells of input_gate_trim_cells are tried in the last
+# one's place, so that the lag ends just over input_gate_lag and not up to a whole buffer
+# beyond it, which would widen the spread by as much.
+set last_buffer ""
 while {$lag < $input_gate_lag && $delay_buffers < 8} {
+  if {$last_buffer ne "" && [llength $input_gate_trim_cells]} {
+    foreach cell $input_gate_trim_cells {
+      replace_cell $last_buffer [get_lib_cells */$cell]
+      set lag [gated_lag $gated_clock_pins]
+      puts [format "input gate: last delay buffer %s, %.1f ps from the mean arrival" $cell $lag]
+      if {$lag >= $input_gate_lag} break
+    }
+    if {$lag >= $input_gate_lag} break
+    replace_cell $last_buffer [get_lib_cells */$input_gate_delay_cell]
+  }
   incr delay_buffers
-  insert_buffer -buffer_cell $input_gate_delay_cell -load_pins [get_pins $input_gate_name/CLK] \
+  set last_buffer [insert_buffer -buffer_cell $input_gate_delay_cell -load_pins [get_pins $input_gate_name/CLK] \
     -buffer_name clkbuf_input_gate_$delay_buffers -net_name clknet_input_gate_$delay_buffers \
-    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]]
   set lag [gated_lag $gated_clock_pins]
   puts [format "input gate: %d delay buffers, %.1f ps from the mean arrival" $delay_buffers $lag]
 }

@@ -62,9 +62,13 @@ set root_gate_offset 2.0      ;# core edge to the root gate, in front of the clo
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
+set clock_tree_options {}     ;# further options of the tree builder
+set clock_leaf_slew {}        ;# slew aim at the register clock pins at SS; empty takes the libraries'
+set clock_tree_timing 1       ;# 0 builds the tree without looking at the data paths
 set input_gate_name u_input_gate.u_icg
 set input_gate_delay_cell BUFx12f_ASAP7_75t_L
 set input_gate_lag 20         ;# P0 registers behind the mean arrival, for the gate's enable check
+set input_gate_trim_cells {}  ;# slower cells for the last delay buffer, least delay first
 # Behind the tree the scan flops may be sized and change flavour like any other cell.
 set tree_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells SDF*] SDFL*]
 
