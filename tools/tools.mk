@@ -22,9 +22,13 @@ PNR_SDC_FAULTS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 # $(4) sources
 EQUIV_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out \
   --threads $(THREADS) -o $(2) --findings $(2).findings $(4)
+# Wires of the reference $(1) that the RTL leaves undefined (x), one a line
+EQUIV_UNDEFINED = sed -n 's/^x \([^ ]*\)$$/\1/p' $(1).findings
 # Job written into the folder $(1), with the reference in ref/, the netlist in net/ and
-# the stages of synthesis in stages/: $(2) top, $(3) clock, $(4) libraries. Scan is
-# compared with scan_en held at 0 and the scan outputs removed from both sides.
+# the stages of synthesis in stages/: $(2) top, $(3) clock, $(4) libraries, $(5) any word
+# if an undefined value of the RTL may take any value in the netlist, as a read past the
+# end of an array may in hardware. Scan is compared with scan_en held at 0 and the scan
+# outputs removed from both sides.
 EQUIV_JOB = { \
   echo "input_paths:"; \
   echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
@@ -33,7 +37,7 @@ EQUIV_JOB = { \
   echo "verilog_design2_top: '$(2)'"; \
   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(4)))]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  echo "golden_x: $(if $(strip $(5)),dont_care,free)"; \
   echo "coarse_cells: true"; \
   echo "clock: ['$(3)']"; \
   echo "constants: {scan_en: 0}"; \
@@ -43,8 +47,11 @@ EQUIV_JOB = { \
   echo "report_json: 'report.json'"; \
   echo "log_file: 'eqcheck.log'"; \
   } > $(1)/job.yaml
-# Runs the job in its own folder, which must be a real path
+# Runs the job in its own folder, which must be a real path. Exit 0 is a proof, 1 a
+# difference, any other code no answer.
 EQUIV = cd $(1) && eqcheck --config job.yaml
+# Line of the log $(1) that gives the verdict
+EQUIV_VERDICT = grep -m1 -o 'Verdict: .*' $(1)/eqcheck.log | cut -c1-160
 
 # SIMULATION
 SIM = poppy
