@@ -823,20 +823,46 @@ lowpower-abstract-bad: $(LP_PART_DIR)/views.stamp
 # The new partition through legalization with its floorplan check, its placed netlist proved
 # equal to its RTL, and the floorplan check failing on a bad floorplan, as release 1.0's
 # partition is checked above
-.PHONY: ci-flow-lowpower equivalence-lowpower check-floorplan-lowpower-bad
+.PHONY: ci-flow-lowpower equivalence-lowpower equivalence-lowpower-bad check-floorplan-lowpower-bad
 ci-flow-lowpower: $(LP_PART_DIR)/place_detail.stamp
 	$(BUILD_ENV.$(LP_PART_DIR)) BUILD_DIR=$(LP_PART_DIR) CHECK_STAGE=place_detail \
 	  $(call PNR,scripts/check_floorplan.tcl,$(LP_PART_DIR)/check_floorplan_ci.log) | grep -E '^(PASS|FAIL|all)'
 
+# The delay line's phase ring reads its 11 entries at a 4-bit pointer, which never passes
+# 10 from reset. The RTL leaves a read past the end undefined, and the proof only closes
+# if the netlist may give any value there, so these two wires may take any value. Any other
+# undefined value in the reference stops the proof before it runs.
 LP_EQ_DIR = $(realpath $(LP_PART_DIR))/equivalence
+LP_EQ_UNDEFINED := u_delay_line.freq_word_p12 u_delay_line.phase0_p12
+lp_equivalence_job = rm -rf $(1) && mkdir -p $(1)/ref $(1)/net && \
+  $(call EQUIV_REFERENCE,$(PARTITION),$(1)/ref/ref.v,$(call lp_setting,slow_libs),$(lp_part_files)) \
+    > $(1)/ref/ref.log 2>&1 && \
+  undefined="$$($(call EQUIV_UNDEFINED,$(1)/ref/ref.v) | sort | xargs)" && \
+  if [ "$$undefined" != "$(LP_EQ_UNDEFINED)" ]; then \
+    echo "FAIL equivalence: undefined wires of the reference are '$$undefined', not '$(LP_EQ_UNDEFINED)'"; exit 1; fi && \
+  python3 scripts/remove_ports.py $(LP_PART_DIR)/place_detail.v scan_out $(1)/net/net.v && \
+  cp -r $(LP_PART_DIR)/stages $(1)/stages && \
+  $(call EQUIV_JOB,$(1),$(PARTITION),core_clk,$(PART_LIB_FILES) $(realpath $(LP_PART_DIR))/fakeregfile_64x64.lib,undefined)
+
 equivalence-lowpower: $(LP_PART_DIR)/place_detail.stamp
-	rm -rf $(LP_EQ_DIR) && mkdir -p $(LP_EQ_DIR)/ref $(LP_EQ_DIR)/net
-	$(call EQUIV_REFERENCE,$(PARTITION),$(LP_EQ_DIR)/ref/ref.v,$(call lp_setting,slow_libs),$(lp_part_files)) \
-	  > $(LP_EQ_DIR)/ref/ref.log 2>&1
-	python3 scripts/remove_ports.py $(LP_PART_DIR)/place_detail.v scan_out $(LP_EQ_DIR)/net/net.v
-	cp -r $(LP_PART_DIR)/stages $(LP_EQ_DIR)/stages
-	$(call EQUIV_JOB,$(LP_EQ_DIR),$(PARTITION),core_clk,$(PART_LIB_FILES) $(realpath $(LP_PART_DIR))/fakeregfile_64x64.lib)
+	$(call lp_equivalence_job,$(LP_EQ_DIR))
 	$(call EQUIV,$(LP_EQ_DIR))
+
+# The bad netlist swaps the data of bits 4 and 5 of the phase ring's first entry, which is
+# read at a pointer in range, so the proof must end in a difference and not in no answer.
+LP_EQ_BAD_DIR = $(realpath $(LP_PART_DIR))/equivalence_bad
+LP_EQ_BAD_SWAP := 'u_delay_line.phase0_entry[4]$$_DFF_P_' 'u_delay_line.phase0_entry[5]$$_DFF_P_'
+equivalence-lowpower-bad: $(LP_PART_DIR)/place_detail.stamp
+	@$(call lp_equivalence_job,$(LP_EQ_BAD_DIR))
+	@python3 scripts/swap_pins.py $(LP_EQ_BAD_DIR)/net/net.v $(LP_EQ_BAD_DIR)/net/swapped.v --pin D $(LP_EQ_BAD_SWAP)
+	@mv $(LP_EQ_BAD_DIR)/net/swapped.v $(LP_EQ_BAD_DIR)/net/net.v
+	@status=0; ( $(call EQUIV,$(LP_EQ_BAD_DIR)) ) > $(LP_EQ_BAD_DIR)/run.log 2>&1 || status=$$?; \
+	$(call EQUIV_VERDICT,$(LP_EQ_BAD_DIR)); \
+	if [ $$status -eq 1 ]; then \
+	  echo "equivalence failed the bad netlist, as it must"; \
+	else \
+	  echo "equivalence gave exit $$status on the bad netlist, not a difference"; exit 1; \
+	fi
 
 check-floorplan-lowpower-bad: $(LP_PART_DIR)/place_detail.stamp
 	@if $(BUILD_ENV.$(LP_PART_DIR)) BUILD_DIR=$(LP_PART_DIR) CHECK_STAGE=place_detail CHECK_CASE=tests/cases/floorplan_bad.tcl \
@@ -1089,11 +1115,10 @@ model-test: $(LOSS_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider $(LOCK_SRC)/model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOSS_SRC)/model/tests
 
-# Equivalence of the new partition's placed netlist with its RTL (equivalence-lowpower) ends
-# undecided and stays out of CI until it decides; signoff/pending lists it.
 # The benches with mutants run beside the proofs and own tests, which share no folder with them.
 .PHONY: ci-checks
-ci: ci-flow-lowpower check-floorplan-lowpower-bad early-ci model-test $(LP_SRC)/patch.stamp
+ci: ci-flow-lowpower check-floorplan-lowpower-bad equivalence-lowpower equivalence-lowpower-bad early-ci model-test \
+    $(LP_SRC)/patch.stamp
 	$(MAKE) -j 2 signoff-function ci-checks
 
 ci-checks:
