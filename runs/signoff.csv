@@ -25,18 +25,18 @@ cpr_subcarrier_lowpower,bench_load_end_ns,1714.5
 cpr_subcarrier_lowpower,bench_load_start_ns,190.082
 cpr_subcarrier_lowpower,bench_min_subcarrier_gbaud,4.251
 cpr_subcarrier_lowpower,bench_port_gbaud,34.006
-cpr_subcarrier_lowpower,cell_area_um2,3848.08
+cpr_subcarrier_lowpower,cell_area_um2,3852.98
 cpr_subcarrier_lowpower,core_area_um2,7742.99
 cpr_subcarrier_lowpower,die_area_um2,8135.6
 cpr_subcarrier_lowpower,excepted_endpoints,0
 cpr_subcarrier_lowpower,exceptions,2
-cpr_subcarrier_lowpower,hold_slack_ns,0.007144
+cpr_subcarrier_lowpower,hold_slack_ns,0.007785
 cpr_subcarrier_lowpower,period_ns,0.941
-cpr_subcarrier_lowpower,power_mw,14.9967
-cpr_subcarrier_lowpower,setup_slack_ns,0.015811
+cpr_subcarrier_lowpower,power_mw,14.8822
+cpr_subcarrier_lowpower,setup_slack_ns,0.015425
 cpr_subcarrier_lowpower,synth_cells,24986
 cpr_subcarrier_lowpower,timed_endpoints,11934
-cpr_subcarrier_lowpower,wire_length_um,131411
+cpr_subcarrier_lowpower,wire_length_um,130919
 marfa_cpr,bench_idle_end_ns,603.752
 marfa_cpr,bench_idle_start_ns,190.082
 marfa_cpr,bench_latency_cycles,21
