@@ -235,6 +235,8 @@ The plan's first estimate, a mean within 10 ps of release 1.0's and no wider spr
 
 ``make clock-skew`` reports each partition's mean from its clock pin, its shift and its widening against these figures, and prints a PASS or FAIL line for the window at each corner (``SKEW_INSERTION_PS``, ``SKEW_SPREAD_PS``, ``SKEW_LATER_PS`` and ``SKEW_EARLIER_PS`` in the Makefile). On the 1.2 layouts every shift is within 0.1 ps. ``make clock-skew-window-bad`` must fail at both corners while the skew between partitions still passes, on the partition's parasitics with the net from its clock pin ten times as long (48.8 ps later at SS, 15.4 ps at FF) and with one clock leaf of 49 registers ten times as long (spread 88.0 ps at SS, 85.6 ps at FF).
 
+The first 1.3 build, with only the tree's skew bound raised to 40 ps, clocked its registers 5.6 ps later on the mean at FF and 4.9 ps wider than release 1.0's, 10.6 ps against the 8.3 ps of the scan input of ``u_sc4``, and failed the window at FF. The 1.3 tree is therefore built without looking at the data paths, with leaves of up to 64 registers at a slew aim of 60 ps, and the input gate's last delay buffer is trimmed to a slower cell (``runs/lowpower.rst``). On the 1.3 layouts the mean is then 209.7 to 209.9 ps from the pin at SS and 118.9 to 119.0 ps at FF, with spreads up to 38.2 and 29.2 ps, and ``make clock-skew`` passes the window at both corners (later by +0.8 ps against 36.8 ps at SS, and by -2.4 ps against 8.3 ps at FF).
+
 The window starts at the clock pin. A heavier clock input would also slow the top's row buffer and move the pin itself, which the check shows as the arrival at the pins but does not bound. Flat timing on the 1.3 layouts covers it.
 
 Partition port budgets
