@@ -92,7 +92,7 @@ window accumulators and minimum                1.072            0.621
 delay line and SRAM wrappers                   0.750            0.419
 input register, activity, unwrap, the rest     1.118            1.043
 subsystem, standard cells (idle ratio run)     171.7            153.3
-subsystem power_mw at sign-off                 151.8 (1.2 top)  138.1
+subsystem power_mw at sign-off                 151.8 (1.2 top)  137.2
 placed cells                                   27,259           28,183
 flops                                          3,182            2,821
 clock gates                                    25               33

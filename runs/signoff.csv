@@ -109,10 +109,10 @@ marfa_cpr_lowpower,core_area_um2,89398.4
 marfa_cpr_lowpower,die_area_um2,90857.5
 marfa_cpr_lowpower,excepted_endpoints,1396
 marfa_cpr_lowpower,exceptions,8
-marfa_cpr_lowpower,hold_slack_ns,0.002278
+marfa_cpr_lowpower,hold_slack_ns,0.007292
 marfa_cpr_lowpower,max_delays_ns,0.941
 marfa_cpr_lowpower,period_ns,0.941
-marfa_cpr_lowpower,power_mw,138.12
+marfa_cpr_lowpower,power_mw,137.197
 marfa_cpr_lowpower,setup_slack_ns,0.011152
 marfa_cpr_lowpower,synth_cells,8097
 marfa_cpr_lowpower,timed_endpoints,17644
