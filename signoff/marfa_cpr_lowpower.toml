@@ -72,9 +72,9 @@ figure = "nets_rerouted"
 max = 0
 
 # Set from the partition's saving before the run: release 1.2's top read 151.82 mW with eight
-# partitions of 16.71 mW, and the new partition signs off at 15.00 mW, so the top must read
-# at most 151.82 - 8 x 1.71 = 138.1 mW, rounded up.
+# partitions of 16.707 mW, and the new partition signs off at 14.882 mW, so the top must read
+# at most 151.82 - 8 x 1.825 = 137.22 mW, rounded up.
 [[goal]]
 figure = "power_mw"
-max = 138.2
+max = 137.3
 
