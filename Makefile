@@ -575,9 +575,12 @@ LOSS_DESIGN := build/eco12/design.json
 LOSS_FLOW_INPUTS := flow/lossflag/settings.tcl flow/lossflag/patch.tcl $(TOP_FLOW_INPUTS)
 loss_design_files = $$(python3 -c 'import json, sys; print(" ".join("$(LOSS_SRC)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(LOSS_SRC)/design.json)
 
-$(LOSS_SRC)/patch.stamp: $(LOCK_SRC)/patch.stamp $(LOSS_PATCH) scripts/relocate_design.py FORCE
+# The copy takes release 1.1's patch itself rather than release 1.1's copy, whose cases it
+# replaces anyway, so that it need not wait for release 1.1's cases to be written.
+$(LOSS_SRC)/patch.stamp: $(LOCK_PATCH) $(LOCK_SOURCES) $(LOSS_PATCH) scripts/relocate_design.py FORCE
 	$(call run_stage,$(filter-out FORCE,$^),$(LOSS_SRC)/rtl.hash,\
-	  rm -rf $(LOSS_SRC) && mkdir -p $(LOSS_SRC) && cp -r $(addprefix $(LOCK_SRC)/,$(LOCK_COPIED)) $(LOSS_SRC)/ && \
+	  rm -rf $(LOSS_SRC) && mkdir -p $(LOSS_SRC) && cp -r $(LOCK_COPIED) $(LOSS_SRC)/ && \
+	  patch -d $(LOSS_SRC) -p1 --no-backup-if-mismatch --quiet < $(LOCK_PATCH) && \
 	  rm -rf $(LOSS_SRC)/tests/cases && cp -r tests/cases $(LOSS_SRC)/tests/cases && \
 	  patch -d $(LOSS_SRC) -p1 --no-backup-if-mismatch --quiet < $(LOSS_PATCH) && \
 	  (cd $(LOSS_SRC) && python3 model/gen_cases.py) > build/eco12/gen_cases.log && \
@@ -1082,47 +1085,74 @@ clean-top:
 .PHONY: early-ci signoff-function model-test own-tests ci
 early-ci: $(LOSS_DIR)/synth.stamp $(LP_PART_DIR)/place_detail.stamp
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/$(LP_PART).toml --early $(LP_PART_DIR)/place_detail.def \
+	signoff run signoff/$(LP_PART).toml --early $(LP_PART_DIR)/place_detail.def -j $(THREADS) \
 	  --out build/signoff/ci_$(LP_PART).early > build/signoff/ci_$(LP_PART).early.log 2>&1 || status=1; \
 	echo "$(LP_PART): $$(tail -1 build/signoff/ci_$(LP_PART).early.log)"; \
-	signoff run signoff/$(LP_TOP).toml --early $(LOSS_DIR)/synth.v -D views=build/no_views \
+	signoff run signoff/$(LP_TOP).toml --early $(LOSS_DIR)/synth.v -D views=build/no_views -j $(THREADS) \
 	  --out build/signoff/ci_$(LP_TOP).early > build/signoff/ci_$(LP_TOP).early.log 2>&1 || status=1; \
 	echo "$(LP_TOP): $$(tail -1 build/signoff/ci_$(LP_TOP).early.log)"; \
 	exit $$status
 
-# Each sign-off run gets a folder of its own, since a run empties its folder first. The new
-# partition and the top that ships with it run side by side. Release 1.0's and 1.2's benches
-# run in signoff-1.0 and signoff-1.2, release 1.1's in signoff-1.1.
-SIGNOFF_CI := lock,design,bench,coverage,mutants
-SIGNOFF_CI_RUNS := "$(LP_PART)" "$(LP_TOP) -D views=build/no_views"
-signoff-function: $(LP_SRC)/patch.stamp
-	@mkdir -p build/signoff; pids=""; \
+# Each sign-off run gets a folder of its own, since a run empties its folder first. Each
+# level's checks are split over three runs, because a run books up to four cores for every
+# bench that it compiles while the compiler spends most of that time on one thread, so the
+# compiles of one run follow each other. The top's mutants finish last, after the proof model
+# and the mutated bench, and take six cores for their runs and proofs. The partition's
+# coverage compiles the same sources as the top's, so it follows it and takes the objects
+# from the compiler cache. Each run leaves its status in a file, so that a failing run stops
+# no other, and signoff-function prints every run and fails if any failed. Release 1.0's
+# and 1.2's benches run in signoff-1.0 and signoff-1.2, release 1.1's in signoff-1.1.
+SIGNOFF_CI_BENCH := lock,design,bench
+SIGNOFF_CI_TOP := -D views=build/no_views
+
+# One run: $(1) name, $(2) level, $(3) checks, $(4) cores, $(5) options
+define signoff_ci_run
+.PHONY: signoff-ci-$(1)
+signoff-ci-$(1): $(LP_SRC)/patch.stamp
+	@mkdir -p build/signoff
+	@rm -f build/signoff/ci_$(1).status
+	@signoff run signoff/$(2).toml --only $(3) -j $(4) $(5) --out build/signoff/ci_$(1) \
+	  > build/signoff/ci_$(1).log 2>&1; echo $$$$? > build/signoff/ci_$(1).status
+	@echo "$(2) $(3): $$$$(tail -1 build/signoff/ci_$(1).log)"
+endef
+
+SIGNOFF_CI_RUNS := top_bench top_coverage top_mutants part_mutants part_bench part_coverage
+$(eval $(call signoff_ci_run,top_bench,$(LP_TOP),$(SIGNOFF_CI_BENCH),1,$(SIGNOFF_CI_TOP)))
+$(eval $(call signoff_ci_run,top_coverage,$(LP_TOP),coverage,2,$(SIGNOFF_CI_TOP)))
+$(eval $(call signoff_ci_run,top_mutants,$(LP_TOP),mutants,6,$(SIGNOFF_CI_TOP)))
+$(eval $(call signoff_ci_run,part_mutants,$(LP_PART),mutants,2))
+$(eval $(call signoff_ci_run,part_bench,$(LP_PART),$(SIGNOFF_CI_BENCH),1))
+$(eval $(call signoff_ci_run,part_coverage,$(LP_PART),coverage,2))
+
+signoff-function: $(addprefix signoff-ci-,$(SIGNOFF_CI_RUNS))
+	@status=0; \
 	for run in $(SIGNOFF_CI_RUNS); do \
-	  set -- $$run; level=$$1; shift; \
-	  signoff run signoff/$$level.toml --only $(SIGNOFF_CI) -j $(THREADS) "$$@" \
-	    --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LP_PART) $(LP_TOP); do \
-	  echo "$$level:"; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$level.log; \
+	  echo "$$run:"; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/ci_$$run.log || status=1; \
+	  [ "$$(cat build/signoff/ci_$$run.status 2>/dev/null)" = 0 ] || { echo "$$run: sign-off run failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # The model's tests, of release 1.0 and of both patched copies. Release 1.3 keeps release
 # 1.2's model.
-model-test: $(LOSS_SRC)/patch.stamp
+model-test: $(LOCK_SRC)/patch.stamp $(LOSS_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOCK_SRC)/model/tests
 	python3 -m pytest -q -p no:cacheprovider $(LOSS_SRC)/model/tests
 
-# The benches with mutants run beside the proofs and own tests, which share no folder with them.
-.PHONY: ci-checks
-ci: ci-flow-lowpower check-floorplan-lowpower-bad equivalence-lowpower equivalence-lowpower-bad early-ci model-test \
-    $(LP_SRC)/patch.stamp
-	$(MAKE) -j 2 signoff-function ci-checks
+# The parts run side by side under one make and share no folder. The six sign-off runs are
+# listed first, so that they take six of the seven jobs once the patched copy is written, and
+# the other parts follow. The own tests run one after another, as some of them share a folder.
+.PHONY: ci-checks ci-parts
+CI_JOBS := 7
+ci:
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target ci-parts
 
-ci-checks:
-	$(MAKE) own-tests four-state-lowpower ring-formal ring-formal-bad ring-gating-bad delay-formal delay-gating-bad
+ci-parts: signoff-function ci-checks model-test equivalence-lowpower equivalence-lowpower-bad early-ci ci-flow-lowpower \
+  check-floorplan-lowpower-bad
+
+ci-checks: $(LP_SRC)/patch.stamp
+	$(MAKE) -j 1 own-tests four-state-lowpower ring-formal ring-formal-bad ring-gating-bad delay-formal delay-gating-bad
 
 # OWN TESTS
 # Loop and data-path latency, and no unknown control output after reset, each also run on
