@@ -927,14 +927,26 @@ ring-formal-bad: $(LP_SRC)/patch.stamp
 	@echo "ring-formal-bad: the proof failed on a ring that reads one entry ahead, as it must"
 
 # GATING BENCH
-# Release 1.3's RTL with its gating bench, which also judges the ring's entry gates. $(1)
-# source folder, $(2) log
-ring_gating_run = $(call SIM_RUN,$(call lp_design_files,$(1)) $(1)/tests/gating_tb.sv,gating_tb,+seed=1 +partition_ports) \
+# Release 1.3's RTL with its gating bench, which also judges the entry gates of both rings.
+# $(1) source folder, $(2) log
+lp_gating_run = $(call SIM_RUN,$(call lp_design_files,$(1)) $(1)/tests/gating_tb.sv,gating_tb,+seed=1 +partition_ports) \
   > $(2) 2>&1
+
+# A copy of release 1.3's RTL whose entry gates are tied open must fail the gating bench on
+# one of them: $(1) folder, $(2) RTL file, $(3) enable expression as a pattern, $(4) pattern
+# of the gate's name, $(5) name of the check
+lp_gating_bad = rm -rf $(1) && mkdir -p $(1) && \
+  cp -r $(LP_SRC)/rtl $(LP_SRC)/tests $(LP_SRC)/design.json $(1)/ && \
+  sed -i "s/\.enable     ($(3)),/.enable     (1'b1),/" $(1)/rtl/$(2) && \
+  grep -q "\.enable     (1'b1)," $(1)/rtl/$(2) && \
+  { $(call lp_gating_run,$(1),$(1).log) || true; } && \
+  if grep -q '^BENCH PASS' $(1).log; then echo "$(5): the gating bench passed entry gates tied open"; exit 1; fi && \
+  grep -m1 -E '^BENCH FAIL gating: .*$(4)\.u_gate passed the clock' $(1).log && \
+  echo "$(5): the gating bench failed entry gates tied open, as it must"
 
 ring-gating: $(LP_SRC)/patch.stamp
 	@mkdir -p $(RING_DIR)
-	@if $(call ring_gating_run,$(LP_SRC),$(RING_DIR)/gating.log) && grep -q '^BENCH PASS' $(RING_DIR)/gating.log; then \
+	@if $(call lp_gating_run,$(LP_SRC),$(RING_DIR)/gating.log) && grep -q '^BENCH PASS' $(RING_DIR)/gating.log; then \
 	  echo "PASS ring-gating: $$(grep -m1 '^gating:' $(RING_DIR)/gating.log)"; \
 	else \
 	  echo "FAIL ring-gating: $$(grep -m1 -E '^(BENCH FAIL|ERROR)' $(RING_DIR)/gating.log)"; exit 1; \
@@ -943,16 +955,7 @@ ring-gating: $(LP_SRC)/patch.stamp
 # The bad copy ties every entry gate open, and the bench must name an entry gate that
 # passed the clock while its enable was low.
 ring-gating-bad: $(LP_SRC)/patch.stamp
-	@rm -rf $(RING_DIR)/gating_bad && mkdir -p $(RING_DIR)/gating_bad
-	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tests $(LP_SRC)/design.json $(RING_DIR)/gating_bad/
-	@sed -i "s/\.enable     ((pointer == POINTER_BITS'(i)) | rst),/.enable     (1'b1),/" \
-	  $(RING_DIR)/gating_bad/rtl/cpr_window_min.sv
-	@grep -q "\.enable     (1'b1)," $(RING_DIR)/gating_bad/rtl/cpr_window_min.sv
-	@$(call ring_gating_run,$(RING_DIR)/gating_bad,$(RING_DIR)/gating_bad.log) || true
-	@if grep -q '^BENCH PASS' $(RING_DIR)/gating_bad.log; then \
-	  echo "ring-gating-bad: the gating bench passed entry gates tied open"; exit 1; fi
-	@grep -m1 -E '^BENCH FAIL gating: .*g_entry\[[0-7]\]\.u_gate passed the clock' $(RING_DIR)/gating_bad.log
-	@echo "ring-gating-bad: the gating bench failed entry gates tied open, as it must"
+	@$(call lp_gating_bad,$(RING_DIR)/gating_bad,cpr_window_min.sv,(pointer == POINTER_BITS'(i)) | rst,g_entry\[[0-7]\],ring-gating-bad)
 
 # RELEASE 1.3: PHASE RING OF THE DELAY LINE
 # The frequency phase that waits from P1 to P12 is a ring of gated entries in release 1.3,
@@ -1005,14 +1008,9 @@ delay-formal-bad: $(LP_SRC)/patch.stamp
 	@echo "delay-formal-bad: the proof failed on a ring read one entry off, as it must"
 
 # GATING BENCH
-# Release 1.3's RTL with its gating bench, which also judges the phase ring's entry gates.
-# $(1) source folder, $(2) log
-delay_gating_run = $(call SIM_RUN,$(call lp_design_files,$(1)) $(1)/tests/gating_tb.sv,gating_tb,+seed=1 +partition_ports) \
-  > $(2) 2>&1
-
 delay-gating: $(LP_SRC)/patch.stamp
 	@mkdir -p $(DELAY_DIR)
-	@if $(call delay_gating_run,$(LP_SRC),$(DELAY_DIR)/gating.log) && grep -q '^BENCH PASS' $(DELAY_DIR)/gating.log; then \
+	@if $(call lp_gating_run,$(LP_SRC),$(DELAY_DIR)/gating.log) && grep -q '^BENCH PASS' $(DELAY_DIR)/gating.log; then \
 	  echo "PASS delay-gating: $$(grep -m1 '^gating:' $(DELAY_DIR)/gating.log)"; \
 	else \
 	  echo "FAIL delay-gating: $$(grep -m1 -E '^(BENCH FAIL|ERROR)' $(DELAY_DIR)/gating.log)"; exit 1; \
@@ -1021,16 +1019,7 @@ delay-gating: $(LP_SRC)/patch.stamp
 # The bad copy ties every entry gate of the phase ring open, and the bench must name one
 # that passed the clock while its enable was low.
 delay-gating-bad: $(LP_SRC)/patch.stamp
-	@rm -rf $(DELAY_DIR)/gating_bad && mkdir -p $(DELAY_DIR)/gating_bad
-	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tests $(LP_SRC)/design.json $(DELAY_DIR)/gating_bad/
-	@sed -i "s/\.enable     ((valid\[1\] & (phase_pointer == POINTER_BITS'(i))) | rst),/.enable     (1'b1),/" \
-	  $(DELAY_DIR)/gating_bad/rtl/cpr_delay_line.sv
-	@grep -q "\.enable     (1'b1)," $(DELAY_DIR)/gating_bad/rtl/cpr_delay_line.sv
-	@$(call delay_gating_run,$(DELAY_DIR)/gating_bad,$(DELAY_DIR)/gating_bad.log) || true
-	@if grep -q '^BENCH PASS' $(DELAY_DIR)/gating_bad.log; then \
-	  echo "delay-gating-bad: the gating bench passed phase entry gates tied open"; exit 1; fi
-	@grep -m1 -E '^BENCH FAIL gating: .*u_delay_line\.g_entry\[([0-9]|10)\]\.u_gate passed the clock' $(DELAY_DIR)/gating_bad.log
-	@echo "delay-gating-bad: the gating bench failed phase entry gates tied open, as it must"
+	@$(call lp_gating_bad,$(DELAY_DIR)/gating_bad,cpr_delay_line.sv,(valid\[1\] & (phase_pointer == POINTER_BITS'(i))) | rst,u_delay_line\.g_entry\[([0-9]|10)\],delay-gating-bad)
 
 # TOP OF RELEASE 1.3
 # Release 1.2's final top, after the digest check, with the new partition in its GDS and views
