@@ -1021,6 +1021,71 @@ delay-gating: $(LP_SRC)/patch.stamp
 delay-gating-bad: $(LP_SRC)/patch.stamp
 	@$(call lp_gating_bad,$(DELAY_DIR)/gating_bad,cpr_delay_line.sv,(valid\[1\] & (phase_pointer == POINTER_BITS'(i))) | rst,u_delay_line\.g_entry\[([0-9]|10)\],delay-gating-bad)
 
+# RELEASE 1.3: OUTPUT DEROTATOR
+# Release 1.3 registers the 16 rounded sums at P17 instead of release 1.2's 32 products and
+# saturates at P18, which equivalence cannot map register for register. The proof runs both
+# derotators side by side after a reset. Run whole, its induction stays undecided, so it is
+# split into two tasks: the stages task proves the stage gates and P14 to P16 of both equal,
+# and the outputs task, with those merged and the shared multipliers cut free, proves the
+# saturated coordinates and every output bit equal. The bad cases must fail: a rounding
+# constant of 127 in the outputs, and a table index that is not rounded in the stages.
+DEROT_DIR := build/derot
+DEROT_FORMAL_FILES := tests/formal/derotator_equiv.sv tests/formal/derotator_equiv.sby
+DEROT_TIMEOUT := 1200
+.PHONY: derotator-formal derotator-formal-bad
+
+# Run folder of one proof: release 1.3's derotator, release 1.2's under its own name, the
+# packages, the tables, the gate wrapper and the gate's simulation model. $(1) folder
+derot_formal_stage = rm -rf $(1) && mkdir -p $(1) && \
+  cp $(LP_SRC)/rtl/cpr_pkg.sv $(LP_SRC)/rtl/cpr_tables_pkg.sv $(LP_SRC)/rtl/cpr_clock_gate.sv \
+    $(LP_SRC)/sim/ICGx1_ASAP7_75t_R.v $(LP_SRC)/rtl/cpr_sincos.sv $(LP_SRC)/rtl/cpr_output_derotator.sv \
+    $(DEROT_FORMAL_FILES) $(1)/ && \
+  sed 's/^module cpr_output_derotator$$/module cpr_output_derotator_products/' $(LOSS_SRC)/rtl/cpr_output_derotator.sv \
+    > $(1)/cpr_output_derotator_products.sv && \
+  grep -q '^module cpr_output_derotator_products$$' $(1)/cpr_output_derotator_products.sv
+# $(1) folder, $(2) tasks
+derot_formal_run = (cd $(1) && timeout $(DEROT_TIMEOUT) sby -j 3 -f derotator_equiv.sby $(2) > sby.log 2>&1)
+
+# Only an exit code of 0 with both PASS status files, the stages closed by PDR and the
+# outputs by k-induction counts as proved.
+derotator-formal: $(LP_SRC)/patch.stamp
+	@$(call derot_formal_stage,$(DEROT_DIR)/formal)
+	@if $(call derot_formal_run,$(DEROT_DIR)/formal,stages outputs) && \
+	    [ -e $(DEROT_DIR)/formal/derotator_equiv_stages/PASS ] && [ -e $(DEROT_DIR)/formal/derotator_equiv_outputs/PASS ] && \
+	    grep -q '\[derotator_equiv_stages\] summary: engine_0 (abc pdr) returned PASS' $(DEROT_DIR)/formal/sby.log && \
+	    grep -q '\[derotator_equiv_outputs\] summary: successful proof by k-induction' $(DEROT_DIR)/formal/sby.log; then \
+	  echo "PASS derotator-formal: release 1.3's output derotator equals release 1.2's at every output bit after a reset of 5 edges"; \
+	else \
+	  echo "FAIL derotator-formal: $$(grep -E 'DONE|ERROR' $(DEROT_DIR)/formal/sby.log | tr '\n' ' ')"; exit 1; \
+	fi
+
+# Each bad case runs a bounded check of 16 steps (two a clock edge), past the reset, since
+# the induction alone can only end undecided. It must end in FAIL with a failed assertion
+# of the harness, not in an error or an undecided result. $(1) folder, $(2) task
+derot_formal_bad_check = \
+  if $(call derot_formal_run,$(1),$(2)); then \
+    echo "derotator-formal-bad: the $(2) task passed a bad derotator"; exit 1; fi; \
+  [ -e $(1)/derotator_equiv_$(2)/FAIL ] && grep -q '\[derotator_equiv_$(2)\] DONE (FAIL' $(1)/sby.log && \
+    grep -m1 'failed assertion derotator_equiv\..* at derotator_equiv\.sv' $(1)/sby.log || \
+    { echo "derotator-formal-bad: the $(2) task did not fail on an assertion: $$(grep -m1 -E 'DONE|ERROR' $(1)/sby.log)"; exit 1; }
+derotator-formal-bad: $(LP_SRC)/patch.stamp
+	@$(call derot_formal_stage,$(DEROT_DIR)/formal_bad_rounding)
+	@sed -i "s/(sum + SUM_BITS'(128)) >>> 8;/(sum + SUM_BITS'(127)) >>> 8;/" $(DEROT_DIR)/formal_bad_rounding/cpr_output_derotator.sv
+	@[ $$(grep -c "(sum + SUM_BITS'(127)) >>> 8;" $(DEROT_DIR)/formal_bad_rounding/cpr_output_derotator.sv) -eq 1 ]
+	@sed -i 's/^mode prove$$/mode bmc/; s/^depth 4$$/depth 16/' $(DEROT_DIR)/formal_bad_rounding/derotator_equiv.sby
+	@[ $$(grep -c -E '^(mode bmc|depth 16)$$' $(DEROT_DIR)/formal_bad_rounding/derotator_equiv.sby) -eq 2 ]
+	@$(call derot_formal_bad_check,$(DEROT_DIR)/formal_bad_rounding,outputs)
+	@echo "derotator-formal-bad: the outputs task failed a rounding constant of 127, as it must"
+	@$(call derot_formal_stage,$(DEROT_DIR)/formal_bad_index)
+	@sed -i "s/theta_p14\[symbol\]\[15:6\] + 10'(theta_p14\[symbol\]\[5\]);/theta_p14[symbol][15:6];/" \
+	  $(DEROT_DIR)/formal_bad_index/cpr_output_derotator.sv
+	@[ $$(grep -c "table_index = theta_p14\[symbol\]\[15:6\];" $(DEROT_DIR)/formal_bad_index/cpr_output_derotator.sv) -eq 1 ]
+	@sed -i 's/^mode prove$$/mode bmc/; s/^depth 4$$/depth 16/; s/^stages: abc pdr$$/stages: abc bmc3/' \
+	  $(DEROT_DIR)/formal_bad_index/derotator_equiv.sby
+	@[ $$(grep -c -E '^(mode bmc|depth 16|stages: abc bmc3)$$' $(DEROT_DIR)/formal_bad_index/derotator_equiv.sby) -eq 3 ]
+	@$(call derot_formal_bad_check,$(DEROT_DIR)/formal_bad_index,stages)
+	@echo "derotator-formal-bad: the stages task failed a table index that is not rounded, as it must"
+
 # TOP OF RELEASE 1.3
 # Release 1.2's final top, after the digest check, with the new partition in its GDS and views
 LP_TOP_LEFS := $(filter-out $(PART_DIR)/%,$(TOP_LEFS)) $(LP_LEF)
@@ -1130,15 +1195,16 @@ model-test: $(LOCK_SRC)/patch.stamp $(LOSS_SRC)/patch.stamp
 	python3 -m pytest -q -p no:cacheprovider $(LOSS_SRC)/model/tests
 
 # The parts run side by side under one make and share no folder. The six sign-off runs are
-# listed first, so that they take six of the seven jobs once the patched copy is written, and
-# the other parts follow. The own tests run one after another, as some of them share a folder.
+# listed first, so that they take six of the eight jobs once the patched copy is written, and
+# the proofs and tests share the other two. The own tests run one after another, as some of
+# them share a folder.
 .PHONY: ci-checks ci-parts
-CI_JOBS := 7
+CI_JOBS := 8
 ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target ci-parts
 
-ci-parts: signoff-function ci-checks model-test equivalence-lowpower equivalence-lowpower-bad early-ci ci-flow-lowpower \
-  check-floorplan-lowpower-bad
+ci-parts: signoff-function ci-checks derotator-formal derotator-formal-bad model-test equivalence-lowpower \
+  equivalence-lowpower-bad early-ci ci-flow-lowpower check-floorplan-lowpower-bad
 
 ci-checks: $(LP_SRC)/patch.stamp
 	$(MAKE) -j 1 own-tests four-state-lowpower ring-formal ring-formal-bad ring-gating-bad delay-formal delay-gating-bad
@@ -1762,7 +1828,7 @@ own-checks-loss:
 LP_CHECKS := CHECK_TOP_DIR=$(LP_TOP_DIR) CHECK_SOURCES=$(LP_SRC) CHECK_DESIGN=$(LP_DESIGN) \
   CHECK_PART_DIR=$(LP_PART_DIR) CHECK_PART_DESIGN=$(LP_PART_DESIGN)
 own-checks-lowpower:
-	$(MAKE) -k $(OWN_CHECKS) check-floorplan-lowpower ring-formal delay-formal $(LP_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS) check-floorplan-lowpower ring-formal delay-formal derotator-formal $(LP_CHECKS)
 
 # The design that ships is release 1.3: the new partition and release 1.2's top with it are
 # signed off, with the checks that release 1.0's partition and release 1.1's and 1.2's tops
