@@ -131,6 +131,6 @@ Every group keeps positive slack in every placement. The partition's mean arriva
 What was not run
 ----------------
 
-* The output derotator's cut has no formal proof of its own. A side-by-side proof with both multiplier sets stayed undecided after 14 minutes, so the cut rests on the locked bench (bit-exact at every port on all twelve runs), the mutants, sign-off's ``rtl`` check and equivalence of the netlist with the patched RTL. The ring and the phase ring have their proofs (``make ring-formal``, ``make delay-formal``).
+* The output derotator's cut is proved equal to release 1.2's in two parts (``make derotator-formal``), since a side-by-side proof in one piece stays undecided after 20 minutes. The stages proof shows both copies of the stage gates and P14 to P16 equal from the reset on, and the outputs proof, on a model with those copies merged and the 32 shared multipliers left free, shows every output bit equal. The products themselves are not checked by it; their code is the same in both releases.
 * The breakdown of the changes alone was not repeated after routing. The rows above are at ``hold``, where wires are estimated, and the release 1.0 row reads 0.12 mW above sign-off's routed figure.
 * The tree builder's other options (cluster size, slew target, a smaller sink buffer) were first tried on release 1.0's netlist, where none saved more than 0.17 mW. On the 1.3 netlist the tree of 1.3 was chosen from eight settings of the tree stages alone, run on the 1.3 build's placed database and judged by the insertion at both corners, the tree's power and the hold buffers. Only the chosen one was routed and signed off.
