@@ -3,6 +3,11 @@ Lower-power partition (release 1.3)
 
 Release 1.3 builds ``cpr_subcarrier`` again for power at the same function, clock, constraints, budgets and abstract, and places it in all eight placements of release 1.2's top, which does not change. The goal is a sign-off ``power_mw`` of at most 15.0 mW on the locked workload at TT, against 16.71 mW at release 1.0, set in ``signoff/cpr_subcarrier_lowpower.toml`` before the run. The RTL change is ``eco/lowpower.patch`` on release 1.2's patched copy (``build/eco13/src``), and the layout settings that differ are in ``flow/partition/lowpower.tcl``. The whole sign-off run of that configuration gives 14.882 mW and SIGNOFF PASS.
 
+.. image:: ../doc/images/lowpower_routed.png
+   :alt: routed release 1.3 partition, the two SRAMs stacked near the west pin edge, power straps across the rows
+
+The routed 1.3 partition above is written by ``make picture-lowpower`` and scaled down for the repository. It keeps release 1.0's outline, SRAM places and pins.
+
 Where the power goes
 --------------------
 
