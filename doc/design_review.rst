@@ -281,7 +281,7 @@ Change 3 is the lower-power partition of release 1.3, built again at the same fu
      - The levers are data switching, the clock tree and downsizing, ordered by a breakdown of release 1.0's power by unit and kind. 15.0 mW is a stretch goal, set in the sign-off configuration before the run, and a miss after three sets of changes stays pending with its best figure and cause.
      - * ``make power-breakdown`` on release 1.0's sign-off table, and its bad inputs
        * the table of changes in ``runs/lowpower.rst``
-     - written, met: the breakdown ordered the changes (the output derotator, not the test-phase array, led), and the partition signs off at 14.997 mW against the goal of 15.0 mW (``runs/lowpower.rst``)
+     - written, met: the breakdown ordered the changes (the output derotator, not the test-phase array, led), and the partition signs off at 14.882 mW against the goal of 15.0 mW (``runs/release_1.3.rst``)
    * - P2
      - ``tests/gating_tb.sv`` knows only the root, input, stage and top gates. The first ring entry gate is a gate that the specification does not describe, so the gating bench fails, and with it every mutant run.
      - medium
@@ -302,6 +302,6 @@ Change 3 is the lower-power partition of release 1.3, built again at the same fu
      - The window is sized from the smallest budget slack per group on release 1.2's layouts (``doc/physical.rst``, insertion window of a new partition): at most 36.8 ps later and 30.5 ps earlier at SS, 8.3 ps later and 39.0 ps earlier at FF.
      - * flat timing with the budget slack per group on the 1.2 layouts and on the 1.3 layouts
        * ``make clock-skew`` against the window, and ``make clock-skew-window-bad``
-     - written, open: SS passes; at FF the new partition is 5.6 ps later and 4.9 ps wider, 10.6 ps against 8.3 ps by the window's rule, while flat timing leaves +2.8 ps (``signoff/pending``)
+     - written, met: ``make clock-skew`` passes the window at SS and FF on the 1.3 layouts with the 1.3 clock tree, and the least budget slack in flat timing is +10.9 ps (``runs/release_1.3.rst``)
 
 Architectural changes made later get the same review before they are built, and their cases are added here.

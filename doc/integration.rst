@@ -37,7 +37,7 @@ reset               assertion               minimum length                releas
 ``ahb_hresetn``     low, sampled on hclk    8 ``hclk`` (16 ns)            synchronously to ``hclk``, as AHB-Lite requires
 ==================  ======================  ============================  ====================================================
 
-The clock of each domain must run while its reset is low, because the block resets its registers synchronously and the minimum lengths count edges.
+The clock of each domain must run while its reset is low, because the block resets its registers synchronously and the minimum lengths count edges. Outside its own reset either clock may stop, and the crossings then wait and go on where they stopped when it restarts.
 
 * While the core is in reset, ``sym_in_valid_*`` is ignored and ``sym_out_valid_*`` is 0. In-flight symbols are dropped.
 * After ``core_rst_n`` rises, the configuration is replayed from the registers, and ``READY`` rises at most 40 ``core_clk`` cycles later, provided ``hclk`` runs and ``ahb_hresetn`` is high. No symbol is accepted before ``READY``.
@@ -52,10 +52,10 @@ Bring-up
 #. Program ``GAIN_LO`` and ``GAIN_HI`` for the equalizer's output amplitude A (in LSB per coordinate) as ``rnd(4096 / A)``, so 64 for A = 64.
 #. Program ``LOOP_GAIN`` with KI from 1 to 32 and KP from 0 to 64, and ``SC_ENABLE`` for the subcarriers in use.
 #. Program ``FREQ_INIT`` when the expected offset exceeds about 1/512 turn per symbol, because larger offsets are not acquired from a zero word.
-#. Read ``STATUS`` until ``READY`` is 1 and ``CFG_BUSY`` is 0. ``ACTIVE_CTRL``, ``ACTIVE_LOOP``, ``ACTIVE_GAIN_LO`` and ``ACTIVE_GAIN_HI`` then show what the core runs on.
+#. Read ``STATUS`` until ``READY`` is 1 and ``CFG_BUSY`` is 0, then read ``ACTIVE_CTRL``, ``ACTIVE_LOOP``, ``ACTIVE_GAIN_LO`` and ``ACTIVE_GAIN_HI`` until they show the values written. They come from the status snapshot, which can land after ``CFG_BUSY`` has fallen (interface specification, registers).
 #. Write ``CTRL`` with ``RUN`` and ``LOOP_EN`` set.
 
-A symbol group is accepted when it is sampled with ``sym_in_valid_k``, ``READY``, ``RUN`` and ``SC_ENABLE[k]`` all at 1. There is no backpressure, and gaps in valid are allowed anywhere. A later configuration write takes effect in the core within one cycle of landing, and a new ``FREQ_INIT`` restarts the loop filter from that word.
+A symbol group is accepted when it is sampled with ``sym_in_valid_k``, ``READY``, ``RUN`` and ``SC_ENABLE[k]`` all at 1. There is no backpressure, and gaps in valid are allowed anywhere. A later configuration write applies in the core from the first or second edge after it lands (interface specification, requests that meet).
 
 Outline and pins
 ================

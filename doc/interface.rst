@@ -44,7 +44,7 @@ The equalizer presents four symbols of subcarrier k with ``sym_in_valid_k`` at 1
 AHB-Lite slave
 --------------
 
-The slave has zero wait states for OKAY responses and the two-cycle ERROR response. A transfer is accepted in the address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 and ``ahb_hresetn`` is 1. IDLE and BUSY transfers get OKAY and do nothing. An accepted transfer gets ERROR, and has no effect, if it is not a 32-bit access (``ahb_hsize`` other than 2), if ``ahb_haddr[1:0]`` is not 0, if the address is not in the register map, or if it writes a read-only register. A read returns the value held at the start of its data phase, which includes every earlier write. A write takes effect at the end of its data phase. ``ahb_hrdata`` is 0 outside read data phases.
+The slave has zero wait states for OKAY responses and the two-cycle ERROR response. A transfer is accepted in the address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 and ``ahb_hresetn`` is 1. IDLE and BUSY transfers get OKAY and do nothing. An accepted transfer gets ERROR, and has no effect, if it is not a 32-bit access (``ahb_hsize`` other than 2), if ``ahb_haddr[1:0]`` is not 0, if the address is not in the register map, or if it writes a read-only register. A read returns the value held at the start of its data phase, which includes every earlier write. A write takes effect at the end of its data phase. Outside the slave's ERROR responses ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, also in cycles that are not its data phases. ``ahb_hrdata`` is 0 except in the data phase of a read that gets OKAY, so it is also 0 in an ERROR response to a read.
 
 Registers
 ---------
@@ -75,11 +75,11 @@ offset  name                access  reset        fields
 0x44    ``ACTIVE_LOCK``     RO      0x0000_0000  core copy of LOCK_CFG [23:0]
 ======  ==================  ======  ===========  ===================================================================
 
-``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. ``LOCK_LOST`` is held in the hclk domain too (loss of lock below). Every other status field comes from the latest status snapshot, whose reset value is 0. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
+``CFG_BUSY`` is live in the hclk domain: it is 1 while the configuration is dirty or a transfer is in flight. ``LOCK_LOST`` is held in the hclk domain too (loss of lock below). Every other status field comes from the latest status snapshot, whose reset value is 0. The ``ACTIVE_*`` registers therefore show a new core copy from the first snapshot captured after its landing edge. At the nominal clocks that snapshot lands within 24 core cycles of the landing (a capture at most 17 cycles after it, and at most 7 cycles from capture to landing, as the specification's status crossing gives), which can be after ``CFG_BUSY`` has fallen, so software reads them until they show the values written. ``KI`` must lie from 1 to 32 and ``KP`` from 0 to 64 for a stable loop (specification, loop gain ranges).
 
 The reset values of ``ID`` and ``LOCK_CFG`` are given at ``TEST_PHASES`` = 6, the built count. ``LOCK_THR`` resets to two estimate steps, ``2*PH_IM[1]`` (66 at 6, 50 at 8 and 34 at 12 test phases), and ``LOCK_LEN`` to 64 (specification, lock indication). In release 1.1 the ID version is 2, ``STATUS[3]`` shows ``LOCKED`` as it was on the capture edge of the snapshot alone, and ``STATUS[4]`` reads 0. In release 1.0 the ID version is 1, offsets 0x1C and 0x44 are not in the register map, and ``STATUS[3]`` and ``STATUS[4]`` read 0.
 
-``LOCKED`` is 1 while each of the last ``LOCK_LEN`` valid phasor sums stayed within ``LOCK_THR``. ``STATUS[3]`` reads 1 only if ``LOCKED`` was 1 on every core edge of the snapshot period, so a drop that recovers between two captures still shows as 0 in the next snapshot. The reset threshold lets the eight estimates move by two steps together in one cycle. At the reset values it tells a tracking loop from one that is pulling in from a large offset or has no signal, but it does not resolve a frequency error of a few tens of word LSB. It keeps its value while no phasor sums arrive. It reads 0:
+``LOCKED`` is 1 while each of the last ``LOCK_LEN`` valid phasor sums stayed within ``LOCK_THR``. ``STATUS[3]`` reads 1 only if ``LOCKED`` was 1 on every core edge of the snapshot period, so a drop that recovers between two captures still shows as 0 in the next snapshot. The reset threshold lets the eight estimates move by two steps together in one cycle. At the reset values it tells a tracking loop from one that is pulling in from a large offset or receives noise alone, but it does not resolve a frequency error of a few tens of word LSB. Symbols that score every test phase alike, such as all zeros with valid at 1, keep the estimates still, so ``LOCKED`` can read 1 while they arrive. It keeps its value while no phasor sums arrive. It reads 0:
 
 * while ``LOCK_LEN`` is 0 or ``LOOP_EN`` is 0
 * after a core reset, until the count reaches ``LOCK_LEN`` again
@@ -148,7 +148,7 @@ Where two requests can meet on one register, one held word or one memory word, t
      - The load wins, and the loop continues from the loaded word.
      - ``freq_max_gain``
    * - configuration change in mid-traffic
-     - The change applies in one core cycle to the next cycle entering P1 and the input bank, and no cycle mixes old and new values.
+     - With the landing on core edge L, ``RUN`` and ``SC_ENABLE`` apply to the group sampled on edge L+1 and ``FREQ_INIT`` loads at F3 on edge L+1. A new gain is first used by the cycle that moves into P1 on edge L+2, because the partition registers its gain port (``cfg_gain_q``). No cycle mixes old and new values.
      - ``freq_max_gain``
    * - SRAM read and write of one address
      - Never occurs, because the read trails the write by 14 words of 64.
