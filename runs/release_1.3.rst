@@ -16,6 +16,11 @@ The first release run, at commit df1e591, gave the same verdicts with the partit
 
 The top's ``frozen`` check was run again with signoff 1.6d on the rebuilt top before this run, and stopped the same way.
 
+Repeat on a new build machine
+-----------------------------
+
+The same command was run again on a clean checkout of commit 07c359f, whose changes to ba94057 are documents, records and the speed grade's limits, which no configuration reads. The build folder was empty, so every release was rebuilt. It took 14,953 s, with the top's sign-off at 88 minutes and the own checks at 66, on a machine without other runs, and ended with exit 2 on the same verdicts: SIGNOFF PASS on the partition and SIGNOFF FAIL on the top on ``frozen`` and its five goals alone, with the same figures as above in both verdict lines. ``frozen`` stopped with "frozen.start is the final layout itself" again under signoff 1.6d. Every own check passed with the figures listed below, and the digest checks of releases 1.0 to 1.2 passed.
+
 Verdict lines
 -------------
 
